@@ -13,4 +13,24 @@ package reproj_pkg;
   // status counters in ring order
   localparam int STATUS_BITS = 144;
 
+  // register ring
+  localparam int RING_BITS = 492;
+  localparam int CONFIG_BITS = 348;
+
+  // configuration after ring_rst_n, border down to fx
+  localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = {
+    36'd0,
+    12'd1080,
+    12'd1080,
+    32'd0,
+    32'd0,
+    32'd0,
+    32'h1000_0000,
+    32'h1000_0000,
+    32'h021c_0000,
+    32'h0400_0000,
+    32'h0400_0000,
+    32'h0400_0000
+  };
+
 endpackage
