@@ -1,0 +1,37 @@
+# reproj: RTL to placed layout and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := reproj
+BUILD := build/$(DESIGN)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: all ci bench lock mutants early check-floorplan signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+# sign-off groups run in CI
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early
+
+check-floorplan: $(BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)
+
+ci: mutants place equiv-placed early check-floorplan
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+
+clean:
+	rm -rf $(BUILD) build/signoff
