@@ -610,10 +610,13 @@ package reproj_model_pkg;
 
       status_stable++;
 
+      // the frame captures the defaults and a zero status in reset, known
+      // once the pin is high again
       if (in_reset) begin
         ring_cfg = default_config();
         ring_cfg_known = 1;
-        frame_known = '0;
+        frame = ring_frame(ring_cfg, '0);
+        frame_known = {FRAME_BITS{ring_rst_n}};
         arrival_count = 0;
         arrived = 0;
         status_stable = 0;
