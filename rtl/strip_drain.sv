@@ -1,0 +1,210 @@
+module strip_drain #(
+  parameter int STRIP_ROWS = 20
+) (
+  input  logic                         clk,
+  input  logic                         core_reset,
+  input  logic                         scan_en,
+  input  logic                         read_window,
+
+  // staging reads
+  input  logic                         pop_ready,
+  output logic                         pop,
+  input  logic                         read_valid,
+  input  logic [127:0]                 read_word,
+
+  // strip writes
+  output logic                         write,
+  output logic                         write_pair,
+  output logic [STRIP_ROWS/2-1:0]      write_group,
+  output logic [10:0]                  write_address,
+  output logic [35:0]                  even_pixel,
+  output logic [35:0]                  odd_pixel,
+
+  // slot tags
+  output logic [STRIP_ROWS-1:0][9:0]   tag_row,
+  output logic [STRIP_ROWS-1:0]        tag_complete
+);
+
+  localparam int GROUPS = STRIP_ROWS / 2;
+  localparam logic [4:0] LAST_SLOT = 5'(STRIP_ROWS - 1);
+  localparam logic [9:0] LAST_PAIR = 10'd1023;
+
+  typedef struct packed {
+    logic [2:0][9:0]  row;
+    logic [2:0][4:0]  slot;
+    logic [2:0]       start;
+    logic [1:0]       count;
+    logic [2:0][35:0] pixel;
+  } entry_t;
+
+  logic         window;
+
+  entry_t       arriving;
+  logic [4:0]   second_slot;
+  logic [9:0]   second_row;
+  entry_t       head;
+  entry_t       next;
+  logic         head_valid;
+  logic         next_valid;
+  logic [1:0]   position;
+  logic [9:0]   pair;
+
+  logic [35:0]  a_pixel;
+  logic         a_start;
+  logic [4:0]   a_slot;
+  logic [9:0]   a_row;
+  logic         b_in_head;
+  logic [35:0]  b_pixel;
+  logic         b_start;
+  logic         b_ready;
+  logic [2:0]   consumed_end;
+  logic [2:0]   carry;
+  logic         head_done;
+  logic         next_done;
+  logic [9:0]   pair_now;
+  logic         a_half;
+  logic [4:0]   a_group;
+
+  logic         head_from_next;
+  logic         head_from_read;
+  logic         next_from_read;
+  logic [1:0]   held_after;
+  logic         head_clk;
+  logic         next_clk;
+
+  function automatic logic [4:0] slot_after(input logic [4:0] slot, input logic advance);
+    if (!advance) begin
+      return slot;
+    end
+    return (slot == LAST_SLOT) ? 5'd0 : slot + 5'd1;
+  endfunction
+
+  // the strip is written only outside read windows
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      window <= 1'b0;
+    end else begin
+      window <= read_window;
+    end
+  end
+
+  // word layout: pixels, count, row starts, then the slot and row of lane 0
+  assign arriving.pixel = read_word[107:0];
+  assign arriving.count = read_word[109:108];
+  assign arriving.start = read_word[112:110];
+  assign second_slot = slot_after(read_word[117:113], read_word[111]);
+  assign second_row = read_word[127:118] + 10'(read_word[111]);
+  assign arriving.slot = {slot_after(second_slot, read_word[112]), second_slot, read_word[117:113]};
+  assign arriving.row = {second_row + 10'(read_word[112]), second_row, read_word[127:118]};
+
+  // pixel a always sits at an even column, b is the next pixel in the stream
+  assign a_pixel = head.pixel[position];
+  assign a_start = head.start[position];
+  assign a_slot = head.slot[position];
+  assign a_row = head.row[position];
+  assign b_in_head = 3'(position) + 3'd1 < 3'(head.count);
+  assign b_pixel = b_in_head ? head.pixel[position + 2'd1] : next.pixel[0];
+  assign b_start = b_in_head ? head.start[position + 2'd1] : next.start[0];
+  assign b_ready = b_in_head || next_valid;
+
+  // An odd-length row leaves its last pixel waiting for the next word, which
+  // tells whether b still belongs to the row. Valid rows never wait here.
+  assign write = head_valid && b_ready && !window;
+  assign write_pair = write && !b_start;
+
+  assign consumed_end = 3'(position) + (write_pair ? 3'd2 : 3'd1);
+  assign carry = consumed_end - 3'(head.count);
+  assign head_done = write && consumed_end >= 3'(head.count);
+  assign next_done = head_done && carry == 3'd1 && next.count == 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      position <= '0;
+    end else if (next_done) begin
+      position <= '0;
+    end else if (head_done) begin
+      position <= carry[1:0];
+    end else if (write) begin
+      position <= consumed_end[1:0];
+    end
+  end
+
+  // strip address of the pair
+  assign pair_now = a_start ? 10'd0 : pair;
+  assign a_half = a_slot >= 5'(GROUPS);
+  assign a_group = a_half ? a_slot - 5'(GROUPS) : a_slot;
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      pair <= pair_now + 10'd1;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign write_group[g] = a_group == 5'(g);
+  end
+
+  assign write_address = {a_half, pair_now};
+  assign even_pixel = a_pixel;
+  assign odd_pixel = b_pixel;
+
+  // word queue
+  assign head_from_next = head_done && next_valid && !next_done;
+  assign head_from_read = read_valid && (!head_valid || (head_done && !head_from_next));
+  assign next_from_read = read_valid && !head_from_read;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid && !head_done) || head_from_next || head_from_read;
+      next_valid <= (next_valid && !head_done) || next_from_read;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_from_next || head_from_read || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_from_read || core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_from_next ? next : arriving;
+  end
+
+  always_ff @(posedge next_clk) begin
+    next <= arriving;
+  end
+
+  // A read is issued only if its word finds room when it arrives two edges
+  // later, counting the word already on its way.
+  assign held_after = 2'(head_valid && !head_done) + 2'(next_valid && !next_done) + 2'(read_valid);
+  assign pop = pop_ready && held_after <= 2'd1;
+
+  // slot tags
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tag_complete <= '0;
+    end else if (write && a_start) begin
+      tag_complete[a_slot] <= 1'b0;
+    end else if (write_pair && pair_now == LAST_PAIR) begin
+      tag_complete[a_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write && a_start) begin
+      tag_row[a_slot] <= a_row;
+    end
+  end
+
+endmodule
