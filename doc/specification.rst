@@ -704,6 +704,8 @@ The class ``reproj_model`` predicts what the ports show:
      - ``ring_out`` at the next ``ring_clk`` edge
    * - ``config_settled()``, ``ring_config()``, ``core_in_reset()``
      - whether the core's copy is known to equal the ring's configuration, and reset state
+   * - ``cycle``, ``ring_cycle``
+     - the number of ``clk_edge`` and ``ring_edge`` calls so far
    * - ``errors``, ``stimulus_errors``
      - mismatches found by the model itself (``pose_ready``, ``ring_out``,
        ``check_status``), and stimulus outside this specification, such as a
