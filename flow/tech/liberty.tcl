@@ -1,0 +1,22 @@
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set tech_build build/tech
+if {[info exists ::env(TECH_BUILD)]} {
+  set tech_build $::env(TECH_BUILD)
+}
+
+# slow corner for setup, fast corner for hold
+define_corners slow fast
+foreach {corner folder} {slow ss fast ff} {
+  foreach file [lsort [glob $tech_build/lib/$folder/*.lib]] {
+    read_liberty -corner $corner $file
+  }
+
+  # the macros have one typical view, which serves both corners
+  foreach macro {fakeram7_2048x39 fakeram_256x128} {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}

@@ -1,0 +1,3 @@
+source [file dirname [info script]]/lef.tcl
+source [file dirname [info script]]/liberty.tcl
+source [file dirname [info script]]/settings.tcl
