@@ -1,0 +1,171 @@
+source flow/config.tcl
+source $tech_dir/lef.tcl
+source $tech_dir/liberty.tcl
+
+read_verilog $netlist
+link_design $design
+# scan paths are timed too, so that shift gets its hold repair
+set ::scan_pins_free 1
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site [[$db findMaster $tap_master] getSite]
+set site_width [expr {[$site getWidth] / 1000.0}]
+set row_height [expr {[$site getHeight] / 1000.0}]
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc master_area {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+}
+
+# macros by master
+set strip_macros {}
+set staging_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $strip_master} {
+    lappend strip_macros $inst
+  } elseif {$master eq $staging_master} {
+    lappend staging_macros $inst
+  }
+}
+if {[llength $strip_macros] != 20 || [llength $staging_macros] != 2} {
+  error "expected 20 $strip_master and 2 $staging_master, found [llength $strip_macros] and [llength $staging_macros]"
+}
+
+# cell and macro area, each flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^DFF([HL])QNx([1-3])_(ASAP7_75t_\w+)$} $name -> edge drive flavour]} {
+    set master [$db findMaster SDF${edge}x${drive}_$flavour]
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# core outline
+set strip_master_obj [$db findMaster $strip_master]
+set strip_width [expr {[$strip_master_obj getWidth] / 1000.0}]
+set strip_height [expr {[$strip_master_obj getHeight] / 1000.0}]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width [expr {sqrt($core_area / $core_aspect)}]
+  set core_height [expr {$core_width * $core_aspect}]
+}
+set core_width [snap $core_width $site_width]
+set core_height [snap $core_height $row_height]
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+source $tech_dir/settings.tcl
+puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set core_left $die_margin
+set core_bottom $die_margin
+set core_right [expr {$die_margin + $core_width}]
+set core_top [expr {$die_margin + $core_height}]
+
+# strip rows: slot group g holds macros 2g and 2g+1, groups 0 to 4 north and 5 to 9 south
+set strip_pitch [snap_up $strip_width $site_width]
+set channel [snap_up $pin_channel $site_width]
+set group_width [expr {2 * $strip_pitch + $channel}]
+set row_left [snap [expr {$core_left + ($core_width - 5 * $group_width) / 2}] $site_width]
+set north_y [expr {$core_top - $strip_height}]
+set south_y $core_bottom
+foreach inst $strip_macros {
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "no bank index in [$inst getName]"
+  }
+  set group [expr {$index / 2}]
+  set parity [expr {$index % 2}]
+  set column [expr {$group % 5}]
+  set x [expr {$row_left + $column * $group_width}]
+  if {$parity == 1} {
+    set x [expr {$x + $strip_pitch + $channel}]
+  }
+  # pins face the group's channel, read data face the spine
+  if {$group < 5} {
+    set orientation [expr {$parity == 0 ? "MY" : "R0"}]
+    set y $north_y
+  } else {
+    set orientation [expr {$parity == 0 ? "R180" : "MX"}]
+    set y $south_y
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# staging pair at the west end of the spine, pins facing each other
+set staging_master_obj [$db findMaster $staging_master]
+set staging_width [expr {[$staging_master_obj getWidth] / 1000.0}]
+set staging_height [expr {[$staging_master_obj getHeight] / 1000.0}]
+set spine_bottom [expr {$core_bottom + $strip_height}]
+set spine_top $north_y
+set staging_y [snap [expr {($spine_bottom + $spine_top - $staging_height) / 2}] $row_height]
+foreach inst $staging_macros {
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "no bank index in [$inst getName]"
+  }
+  set x $row_left
+  set orientation MY
+  if {$index == 1} {
+    set x [expr {$row_left + [snap_up $staging_width $site_width] + $channel}]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $staging_y] -orientation $orientation -exact
+}
+foreach inst [concat $strip_macros $staging_macros] {
+  $inst setPlacementStatus FIXED
+}
+
+# pin sides
+set core_centre [expr {$die_width / 2}]
+set west_east_range [format "%.3f-%.3f" [expr {$spine_bottom + $pin_inset_spine}] [expr {$spine_top - $pin_inset_spine}]]
+set north_range [format "%.3f-%.3f" [expr {$core_centre - $pin_span_north / 2}] [expr {$core_centre + $pin_span_north / 2}]]
+set south_range [format "%.3f-%.3f" [expr {$core_centre - $pin_span_south / 2}] [expr {$core_centre + $pin_span_south / 2}]]
+set sides [dict create \
+  left   [list $west_east_range {isp_*}] \
+  right  [list $west_east_range {comp_*}] \
+  top    [list $north_range {pose_* ring_*}] \
+  bottom [list $south_range {clk rst_n scan_* test_mode}]]
+set placed_ports {}
+dict for {side entry} $sides {
+  lassign $entry range patterns
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $side:$range
+  set placed_ports [concat $placed_ports $names]
+}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $placed_ports [$bterm getName]] < 0} {
+    error "port [$bterm getName] has no side"
+  }
+}
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

@@ -1,0 +1,99 @@
+source flow/config.tcl
+read_db $build_dir/4_scan_swap.odb
+source $tech_dir/liberty.tcl
+source $tech_dir/settings.tcl
+# scan paths are timed too, so that shift gets its hold repair
+set ::scan_pins_free 1
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Each strip macro's address and control registers are held in its half of the
+# pin channel, level with those pins, so the register-to-macro hop stays short.
+set guided 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $strip_master} {
+    continue
+  }
+  set flops {}
+  set pins_low 1e12
+  set pins_high -1e12
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^(addr_in|ce_in|we_in)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pins_low [expr {min($pins_low, [$box yMin])}]
+    set pins_high [expr {max($pins_high, [$box yMax])}]
+    # walk back through the output inverter or buffer to a register that feeds no other macro
+    set net [$iterm getNet]
+    set cells {}
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set private 1
+      foreach load [$net getITerms] {
+        set sink [$load getInst]
+        if {[$load isInputSignal] && $sink ne $macro && [[$sink getMaster] isBlock]} {
+          set private 0
+        }
+      }
+      set driver [driver_of $net]
+      if {!$private || $driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      lappend cells $cell
+      if {[string match SDF* $master]} {
+        set flops [concat $flops $cells]
+        break
+      }
+      if {![regexp {^(BUF|INV)} $master]} {
+        break
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set box [$macro getBBox]
+  set halo [expr {round($macro_halo_x * 1000)}]
+  set half [expr {round(($pin_channel / 2 - $macro_halo_x) * 1000)}]
+  set margin [expr {round($register_margin * 1000)}]
+  if {[$macro getOrient] in {R0 MX}} {
+    set x1 [expr {[$box xMin] - $halo - $half}]
+    set x2 [expr {[$box xMin] - $halo}]
+  } else {
+    set x1 [expr {[$box xMax] + $halo}]
+    set x2 [expr {[$box xMax] + $halo + $half}]
+  }
+  regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> index
+  set name strip_address_$index
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 [expr {$pins_low - $margin}] $x2 [expr {$pins_high + $margin}]
+  set group [odb::dbGroup_create $region $name]
+  foreach flop [lsort -unique $flops] {
+    $group addInst $flop
+    incr guided
+  }
+}
+puts "address and control registers held beside their macros: $guided"
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build_dir/5_global_place.odb
+write_def $build_dir/5_global_place.def

@@ -1,0 +1,51 @@
+source flow/config.tcl
+read_db $build_dir/6_scan_stitch.odb
+source $tech_dir/liberty.tcl
+source $tech_dir/settings.tcl
+# scan paths are timed too, so that shift gets its hold repair
+set ::scan_pins_free 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# electrical repair
+repair_design
+
+detailed_placement
+
+# timing repair, with SLVT kept for later stages unless the settings free it
+if {!$repair_slvt} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# every cell and macro on the supply
+global_connect
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins unconnected"
+}
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -path_group clk -group_path_count 20 -format end
+report_checks -path_delay max -path_group clk -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_design_area
+
+write_verilog $build_dir/placed.v
+write_db $build_dir/7_placed.odb
+write_def $build_dir/7_placed.def
+file copy -force $build_dir/7_placed.def $build_dir/placed.def
