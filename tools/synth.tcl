@@ -30,6 +30,10 @@ read_lef $platform_dir/lef/fakeram7_2048x39.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 source flow/tech/layer_rc.tcl
 
+# Port budgets count from the mean clock arrival at the registers, so ports
+# see no clock tree depth, as on an ideal clock.
+set_layout_estimate -figures {latency 0 latency_growth 0}
+
 # barred cells, those allowed in wrappers and the scan swap included
 set channel [open flow/tech/dont_use.txt]
 while {[gets $channel line] >= 0} {
