@@ -75,8 +75,9 @@ set die_height [expr {$core_height + 2 * $die_margin}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
+source $tech_dir/tracks.tcl
 source $tech_dir/settings.tcl
+source $tech_dir/layers.tcl
 puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
   $core_width $core_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -135,7 +136,7 @@ foreach inst $staging_macros {
   place_macro -macro_name [$inst getName] -location [list $x $staging_y] -orientation $orientation -exact
 }
 foreach inst [concat $strip_macros $staging_macros] {
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
 }
 
 # pin sides

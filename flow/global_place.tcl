@@ -2,6 +2,7 @@ source flow/config.tcl
 read_db $build_dir/4_scan_swap.odb
 source $tech_dir/liberty.tcl
 source $tech_dir/settings.tcl
+source $tech_dir/layers.tcl
 # scan paths are timed too, so that shift gets its hold repair
 set ::scan_pins_free 1
 read_sdc $sdc_file

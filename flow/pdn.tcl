@@ -2,6 +2,7 @@ source flow/config.tcl
 read_db $build_dir/2_taps.odb
 source $tech_dir/liberty.tcl
 source $tech_dir/settings.tcl
+source $tech_dir/layers.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

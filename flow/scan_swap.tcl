@@ -2,6 +2,7 @@ source flow/config.tcl
 read_db $build_dir/3_pdn.odb
 source $tech_dir/liberty.tcl
 source $tech_dir/settings.tcl
+source $tech_dir/layers.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
