@@ -1,5 +1,3 @@
-"""Draws a placed DEF as a PNG: macros, cells, regions, pins and the top supply straps."""
-
 import glob
 import os
 import re
