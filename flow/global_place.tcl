@@ -81,7 +81,10 @@ foreach macro [$block getInsts] {
   set name strip_address_$index
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x1 [expr {$pins_low - $margin}] $x2 [expr {$pins_high + $margin}]
+  set core [$block getCoreArea]
+  set y1 [expr {max($pins_low - $margin, [$core yMin])}]
+  set y2 [expr {min($pins_high + $margin, [$core yMax])}]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $name]
   foreach flop [lsort -unique $flops] {
     $group addInst $flop

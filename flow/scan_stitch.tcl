@@ -74,22 +74,36 @@ dict for {root flops} $domains {
   }
 }
 
-# first stage of a synchronizer: its data comes from a flop of the other domain
+# first stage of a synchronizer: its data come from a flop of the other domain
 proc is_sync_first {inst} {
   global domain_of
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[dict exists $domain_of $source]} {
+      return [expr {[dict get $domain_of $source] ne [dict get $domain_of $inst]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
   }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return 0
+  return 0
+}
+
+set sync_first {}
+dict for {inst root} $domain_of {
+  if {[is_sync_first $inst]} {
+    lappend sync_first [$inst getName]
   }
-  set source [$driver getInst]
-  if {![dict exists $domain_of $source]} {
-    return 0
-  }
-  return [expr {[dict get $domain_of $source] ne [dict get $domain_of $inst]}]
+}
+puts "synchronizer first stages: [llength $sync_first]"
+foreach name [lsort $sync_first] {
+  puts "  $name"
 }
 
 # order a stripe up its west half and down its east half, snaking across bands
