@@ -1,9 +1,4 @@
-# Layout stages. Each stage reads the database of the one before it from
-# $(BUILD) and writes its own database and DEF there. A stage is redone when
-# the content of its inputs changes, not their dates.
-
 PYTHON ?= python3
-OPENROAD ?= openroad
 LAYOUT_COMMON := flow/config.tcl $(wildcard flow/tech/*.tcl flow/tech/*.txt)
 LAYOUT_SDC := constraints/func.sdc constraints/resets.tcl constraints/crossings.tcl
 
@@ -11,7 +6,9 @@ LAYOUT_SDC := constraints/func.sdc constraints/resets.tcl constraints/crossings.
 
 place: $(BUILD)/placed.def
 
-# run STAGE's script once its input stamp has changed
+# Each stage reads the database of the one before it and writes its own
+# database and DEF. It is redone when the content of its inputs changes, not
+# their dates.
 define layout_stage
 $(BUILD)/stamps/$(1).stamp: FORCE $(2)
 	@scripts/content_stamp.sh $$@ flow/$(1).tcl $(LAYOUT_COMMON) $(2)
@@ -20,7 +17,6 @@ $(BUILD)/$(3).odb: $(BUILD)/stamps/$(1).stamp $(TECH_BUILD)/prepared
 	@mkdir -p $(BUILD)/logs
 	FLOW_BUILD=$(BUILD) $(PNR) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
-	@grep -h 'LPN-0001' $(BUILD)/logs/$(1).log | tail -3 || true
 
 $(BUILD)/$(3).def: $(BUILD)/$(3).odb ;
 endef
