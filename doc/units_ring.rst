@@ -6,7 +6,7 @@ host writes and the status that the core reports. ``ring_chain`` contains the
 shift frame, the configuration registers, the status copy and the
 update-pending flag. ``ring_sync`` carries the configuration to the core and
 the status to the ring over two four-phase handshakes. The bit fields and the
-host operations are given in Register ring map.
+host operations are given in Interface, Register ring map.
 
 Ring chain
 ----------
@@ -31,7 +31,7 @@ three. ``ring_out`` is driven by frame bit 0 with no logic after the flop.
    * - ``configuration``
      - 348
      - update
-     - the defaults of Register ring map
+     - the defaults of Interface, Register ring map
    * - ``status_copy``
      - 144
      - status handshake
@@ -50,7 +50,10 @@ from the first cycle after it. Host operations are ignored while the ring
 reset is asserted. The ring reset is released four ``ring_clk`` edges after
 ``ring_rst_n`` rises (two synchronizer stages and two plain flops), so the
 first operation that takes effect is the one sampled on the fifth rising edge
-after the release.
+after the release. At the other end, an operation sampled on the first two
+edges after ``ring_rst_n`` falls can still move the frame or the
+configuration, but the reset that follows overwrites every register that it
+touched, and the core side is already held by ``cfg_reset``.
 
 Configuration handshake
 -----------------------
@@ -71,6 +74,12 @@ configuration. An update in the cycle of the snapshot, or at any time before
 the acknowledge is seen, clears it, so the flag stays set and the newer
 configuration is sent at once after the four phases complete. The core
 therefore always ends with the last configuration that the ring accepted.
+
+Note that the newer configuration does not overtake a transfer that a busy
+core is holding. The core loads the older snapshot in its first free cycle,
+and the newer one arrives about six ``ring_clk`` periods later and is loaded
+in the next free cycle. A setup that starts in between uses the older
+configuration.
 
 The snapshot does not change from the rising request until the acknowledge is
 seen, which is why the core can sample it without a synchronizer.
@@ -104,7 +113,8 @@ loads ``status_copy`` from ``status_hold`` on the first ``ring_clk`` edge on
 which it sees the request, and raises ``status_ack``. The core drops the
 request when it sees the acknowledge, and the ring drops the acknowledge when
 it sees the request low. A transfer takes about six ``ring_clk`` periods, so a
-captured status is well within the 20 periods allowed by Register ring map.
+captured status is well within the 20 periods allowed by Interface, Register
+ring map.
 
 ``status_hold`` has no reset and no clock gate. It changes only when the core
 side starts a transfer, so it stays still through a core reset while the ring
