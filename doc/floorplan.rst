@@ -36,15 +36,15 @@ the site width (0.054 um) and the row height (0.27 um).
    * - macro area, 20 x (20.33 x 166.60) + 2 x (16.72 x 84.00)
      - 70,548.5 um\ :sup:`2`
    * - cell area with scan flops, present netlist
-     - 5,662.7 um\ :sup:`2`
-   * - core area, (70,548.5 + 5,662.7) / 0.52
-     - 146,560 um\ :sup:`2`
+     - 5,717.1 um\ :sup:`2`
+   * - core area, (70,548.5 + 5,717.1) / 0.52
+     - 146,665 um\ :sup:`2`
    * - core, after rounding to sites and rows
-     - 335.772 x 436.590 um
+     - 335.880 x 436.590 um
    * - die, with a margin of 1.08 um (four rows) on every side
-     - 337.932 x 438.750 um
+     - 338.040 x 438.750 um
    * - utilization at global placement, taps included
-     - 52.5%
+     - 52.6%
 
 While ``core_size`` is empty the outline is derived again from each netlist.
 At RTL freeze the measured width and height are written into ``core_size``,
@@ -78,9 +78,9 @@ group's channel and every read-data pin at the spine end.
      - bottom edge on the core edge, y = 1.080 to 167.680 um
 
 A group is 2 x 20.358 + 16.038 = 56.754 um wide, so the five groups of a row
-take 283.77 um and leave 26.0 um on each side for logic next to the west and
-east ports. Group columns start at x = 27.054, 83.808, 140.562, 197.316 and
-254.070 um. The middle channel of each row (groups 2 and 7) is centred on the
+take 283.77 um and leave 26.1 um on each side for logic next to the west and
+east ports. Group columns start at x = 27.108, 83.862, 140.616, 197.370 and
+254.124 um. The middle channel of each row (groups 2 and 7) is centred on the
 die, under the north and south pins.
 
 Spine
@@ -203,12 +203,12 @@ from a flop of the other clock, is moved away from the end of its chain.
      - flops per chain
    * - 0 to 6
      - ``clk``
-     - 896 or 897
+     - 907 or 908
    * - 7
      - ``ring_clk``
      - 1,344
 
-The seven ``clk`` chains differ by one flop. The ``ring_clk`` chain is 1.5
+The seven ``clk`` chains differ by one flop. The ``ring_clk`` chain is 1.48
 times as long, because the ring domain has 1,344 flops and a chain must keep
 to one clock without lockup latches, so the 10% balance holds among the
 ``clk`` chains only.
