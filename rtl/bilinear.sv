@@ -23,12 +23,18 @@ module bilinear (
   logic [4:0] stage_enable;
   logic [4:0] stage_clk;
 
-  // E9: horizontal differences
+  // The weights are split into nibbles, so that each multiply spans two
+  // stages: the low nibble product with the difference, the high nibble
+  // product with the sum.
+
+  // E9: horizontal differences and low products
   logic [2:0][11:0]       left_top;
   logic [2:0][11:0]       left_bottom;
   logic [2:0][12:0]       top_step;
   logic [2:0][12:0]       bottom_step;
-  logic [7:0]             weight_x_e9;
+  logic [2:0][16:0]       top_low;
+  logic [2:0][16:0]       bottom_low;
+  logic [3:0]             weight_x_high;
   logic [7:0]             weight_y_e9;
   logic                   border_e9;
 
@@ -38,15 +44,15 @@ module bilinear (
   logic [7:0]             weight_y_e10;
   logic                   border_e10;
 
-  // E11: vertical difference
+  // E11: vertical difference and low product
   logic [2:0][19:0]       top_e11;
   logic [2:0][20:0]       vertical_step;
-  logic [7:0]             weight_y_e11;
+  logic [2:0][24:0]       vertical_low;
+  logic [3:0]             weight_y_high;
   logic                   border_e11;
 
-  // E12: vertical product
-  logic [2:0][19:0]       top_e12;
-  logic [2:0][28:0]       vertical_product;
+  // E12: rounded vertical blend
+  logic [2:0][11:0]       blend;
   logic                   border_e12;
 
   // stage gates open on the valid of the stage before
@@ -72,45 +78,62 @@ module bilinear (
   assign pixel_valid = valid_stage[4];
 
   for (genvar c = 0; c < 3; c++) begin : g_channel
-    logic [19:0] top_term;
-    logic [19:0] bottom_term;
-    logic [28:0] vertical_term;
+    logic [12:0] top_difference;
+    logic [12:0] bottom_difference;
+    logic [16:0] top_low_product;
+    logic [16:0] bottom_low_product;
+    logic [15:0] top_high_product;
+    logic [15:0] bottom_high_product;
+    logic [20:0] vertical_difference;
+    logic [24:0] vertical_low_product;
+    logic [23:0] vertical_high_product;
+
+    assign top_difference = {1'b0, top_right[12 * c +: 12]} - {1'b0, top_left[12 * c +: 12]};
+    assign bottom_difference = {1'b0, bottom_right[12 * c +: 12]} - {1'b0, bottom_left[12 * c +: 12]};
+    assign top_low_product = $signed(top_difference) * $signed({1'b0, window_weight_x[3:0]});
+    assign bottom_low_product = $signed(bottom_difference) * $signed({1'b0, window_weight_x[3:0]});
 
     always_ff @(posedge stage_clk[0]) begin
       left_top[c] <= top_left[12 * c +: 12];
       left_bottom[c] <= bottom_left[12 * c +: 12];
-      top_step[c] <= {1'b0, top_right[12 * c +: 12]} - {1'b0, top_left[12 * c +: 12]};
-      bottom_step[c] <= {1'b0, bottom_right[12 * c +: 12]} - {1'b0, bottom_left[12 * c +: 12]};
+      top_step[c] <= top_difference;
+      bottom_step[c] <= bottom_difference;
+      top_low[c] <= top_low_product;
+      bottom_low[c] <= bottom_low_product;
     end
 
-    assign top_term = $signed(top_step[c]) * $signed({1'b0, weight_x_e9});
-    assign bottom_term = $signed(bottom_step[c]) * $signed({1'b0, weight_x_e9});
+    // products are kept modulo the width of the sum, which holds the exact value
+    assign top_high_product = $signed(top_step[c]) * $signed({1'b0, weight_x_high});
+    assign bottom_high_product = $signed(bottom_step[c]) * $signed({1'b0, weight_x_high});
 
     always_ff @(posedge stage_clk[1]) begin
-      top_blend[c] <= {left_top[c], 8'd0} + top_term;
-      bottom_blend[c] <= {left_bottom[c], 8'd0} + bottom_term;
+      top_blend[c] <= {left_top[c], 8'd0} + 20'($signed(top_low[c])) + {top_high_product, 4'd0};
+      bottom_blend[c] <= {left_bottom[c], 8'd0} + 20'($signed(bottom_low[c])) + {bottom_high_product, 4'd0};
     end
+
+    assign vertical_difference = {1'b0, bottom_blend[c]} - {1'b0, top_blend[c]};
+    assign vertical_low_product = $signed(vertical_difference) * $signed({1'b0, weight_y_e10[3:0]});
 
     always_ff @(posedge stage_clk[2]) begin
       top_e11[c] <= top_blend[c];
-      vertical_step[c] <= {1'b0, bottom_blend[c]} - {1'b0, top_blend[c]};
+      vertical_step[c] <= vertical_difference;
+      vertical_low[c] <= vertical_low_product;
     end
 
-    assign vertical_term = $signed(vertical_step[c]) * $signed({1'b0, weight_y_e11});
+    assign vertical_high_product = $signed(vertical_step[c]) * $signed({1'b0, weight_y_high});
 
     always_ff @(posedge stage_clk[3]) begin
-      top_e12[c] <= top_e11[c];
-      vertical_product[c] <= vertical_term;
+      blend[c] <= 12'(({top_e11[c], 8'd0} + 28'($signed(vertical_low[c])) + {vertical_high_product, 4'd0} + 28'd32768) >> 16);
     end
 
     always_ff @(posedge stage_clk[4]) begin
-      pixel[12 * c +: 12] <= border_e12 ? cfg_border[12 * c +: 12] : 12'(({1'b0, top_e12[c], 8'd0} + vertical_product[c] + 29'd32768) >> 16);
+      pixel[12 * c +: 12] <= border_e12 ? cfg_border[12 * c +: 12] : blend[c];
     end
   end
 
   // weights and border flag along the stages
   always_ff @(posedge stage_clk[0]) begin
-    weight_x_e9 <= window_weight_x;
+    weight_x_high <= window_weight_x[7:4];
     weight_y_e9 <= window_weight_y;
     border_e9 <= window_border;
   end
@@ -121,7 +144,7 @@ module bilinear (
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    weight_y_e11 <= weight_y_e10;
+    weight_y_high <= weight_y_e10[7:4];
     border_e11 <= border_e10;
   end
 

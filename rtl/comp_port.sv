@@ -45,7 +45,7 @@ module comp_port (
   logic        valid_e15;
   logic [35:0] pixel_e14;
   logic [35:0] pixel_e15;
-  logic        send;
+  logic        valid_out;
 
   // port registers, E0
   always_ff @(posedge clk) begin
@@ -134,14 +134,15 @@ module comp_port (
     pixel_e15 <= pixel_e14;
   end
 
-  // The output registers drive the pins with no logic after them, because
-  // the compositor leaves too little of the cycle for a gate. The pixel is
-  // zero whenever it is not valid.
-  assign send = valid_e15 && !port_block;
-
+  // The pixel registers drive the pins with no logic after them, because the
+  // compositor leaves too little of the cycle for a gate. The valid alone
+  // passes one gate, so that a core reset lowers it without waiting for an
+  // edge.
   always_ff @(posedge clk) begin
-    comp_pixel_valid <= send;
-    comp_pixel <= send ? pixel_e15 : '0;
+    valid_out <= valid_e15;
+    comp_pixel <= pixel_e15;
   end
+
+  assign comp_pixel_valid = valid_out && !port_block;
 
 endmodule

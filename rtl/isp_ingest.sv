@@ -24,7 +24,7 @@ module isp_ingest #(
   output logic [11:0]           frame_rows_ended,
   output logic                  newest_aged,
   output logic [4:0]            newest_slot,
-  output logic [9:0]            newest_row,
+  output logic                  newest_lap,
   output logic [STRIP_ROWS-3:0] ended_valid,
 
   // status
@@ -35,7 +35,6 @@ module isp_ingest #(
   localparam int AGE_ROWS = STRIP_ROWS - 2;
   localparam logic [11:0] LAST_COLUMN = 12'd2047;
   localparam logic [11:0] SERVE_AGE = 12'd3072;
-  localparam logic [9:0] STAGING_WORDS = 10'd512;
   localparam logic [4:0] LAST_SLOT = 5'(STRIP_ROWS - 1);
 
   logic        valid_in;
@@ -58,13 +57,14 @@ module isp_ingest #(
   logic        newly_bad;
   logic        end_event;
   logic [1:0]  invalid_events;
+  logic [16:0] invalid_sum;
 
   logic [11:0] column;
   logic        row_bad;
   logic [4:0]  slot;
   logic [4:0]  slot_next;
-  logic [9:0]  row_number;
-  logic [9:0]  row_number_next;
+  logic        lap;
+  logic        lap_next;
   logic [11:0] since_end;
 
   logic        start_pending;
@@ -73,7 +73,7 @@ module isp_ingest #(
   logic [9:0]  reserved;
   logic [1:0]  word_count;
   logic [4:0]  word_slot;
-  logic [9:0]  word_row;
+  logic        word_lap;
   logic [2:0]  lane_enable;
   logic [2:0]  lane_clk;
 
@@ -98,9 +98,9 @@ module isp_ingest #(
   assign row_short = frame_seen && !column[11];
   assign extra = accepted && !row_begin && column[11];
 
-  // A pixel that would open a new staging word is dropped while every word
-  // is held or reserved.
-  assign drop = accepted && !extra && lane == 2'd0 && reserved == STAGING_WORDS;
+  // A pixel that would open a new staging word is dropped while all 512 words
+  // are held or reserved, which bit 9 of the count alone shows.
+  assign drop = accepted && !extra && lane == 2'd0 && reserved[9];
   assign stored = accepted && !extra && !drop;
   assign complete = accepted && !row_begin && column == LAST_COLUMN;
   assign push_now = stored && (lane == 2'd2 || complete);
@@ -125,17 +125,19 @@ module isp_ingest #(
     end
   end
 
-  // running row count and slot
+  // Slot of the running row count. The lap, r div STRIP_ROWS mod 2, goes
+  // into the staging words only so that the served-row assertion can tell a
+  // slot's row from the one STRIP_ROWS rows before it.
   assign slot_next = (slot == LAST_SLOT) ? 5'd0 : slot + 5'd1;
-  assign row_number_next = row_number + 10'd1;
+  assign lap_next = lap ^ (slot == LAST_SLOT);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       slot <= LAST_SLOT;
-      row_number <= '1;
+      lap <= 1'b1;
     end else if (row_begin) begin
       slot <= slot_next;
-      row_number <= row_number_next;
+      lap <= lap_next;
     end
   end
 
@@ -158,7 +160,7 @@ module isp_ingest #(
       frame_rows_ended <= '0;
       ended_valid <= '0;
       newest_slot <= '0;
-      newest_row <= '0;
+      newest_lap <= 1'b0;
     end else begin
       row_ended <= end_event;
       if (end_event) begin
@@ -174,7 +176,7 @@ module isp_ingest #(
       if (end_event) begin
         ended_valid <= {ended_valid[AGE_ROWS-2:0], complete && !row_bad_next};
         newest_slot <= slot;
-        newest_row <= row_number;
+        newest_lap <= lap;
       end else if (extra) begin
         ended_valid[0] <= 1'b0;
       end
@@ -184,6 +186,8 @@ module isp_ingest #(
   assign newest_aged = since_end == SERVE_AGE;
 
   // counters
+  assign invalid_sum = {1'b0, invalid_rows} + 17'(invalid_events);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       dropped_pixels <= '0;
@@ -192,11 +196,7 @@ module isp_ingest #(
       if (drop && dropped_pixels != '1) begin
         dropped_pixels <= dropped_pixels + 16'd1;
       end
-      if (invalid_rows > 16'hffff - 16'(invalid_events)) begin
-        invalid_rows <= '1;
-      end else begin
-        invalid_rows <= invalid_rows + 16'(invalid_events);
-      end
+      invalid_rows <= invalid_sum[16] ? 16'hffff : invalid_sum[15:0];
     end
   end
 
@@ -257,9 +257,9 @@ module isp_ingest #(
   // the row tag belongs to the pixel in lane 0
   always_ff @(posedge lane_clk[0]) begin
     word_slot <= row_begin ? slot_next : slot;
-    word_row <= row_begin ? row_number_next : row_number;
+    word_lap <= row_begin ? lap_next : lap;
   end
 
-  assign stage_word = {word_row, word_slot, g_lane[2].start, g_lane[1].start, g_lane[0].start, word_count, g_lane[2].pixel, g_lane[1].pixel, g_lane[0].pixel};
+  assign stage_word = {9'd0, word_lap, word_slot, g_lane[2].start, g_lane[1].start, g_lane[0].start, word_count, g_lane[2].pixel, g_lane[1].pixel, g_lane[0].pixel};
 
 endmodule

@@ -17,11 +17,11 @@ module range_check #(
   input  logic [11:0]                 frame_rows_ended,
   input  logic                        newest_aged,
   input  logic [4:0]                  newest_slot,
-  input  logic [9:0]                  newest_row,
+  input  logic                        newest_lap,
   input  logic [STRIP_ROWS-3:0]       ended_valid,
 
   // slot tags from the drain
-  input  logic [STRIP_ROWS-1:0][9:0]  tag_row,
+  input  logic [STRIP_ROWS-1:0]       tag_lap,
   input  logic [STRIP_ROWS-1:0]       tag_complete,
 
   // source position at E4
@@ -58,7 +58,7 @@ module range_check #(
   logic [11:0]           seen_frame_rows;
   logic                  seen_aged;
   logic [4:0]            seen_slot;
-  logic [9:0]            seen_row;
+  logic                  seen_lap;
   logic [STRIP_ROWS-3:0] seen_valid;
 
   logic                  binding;
@@ -70,7 +70,7 @@ module range_check #(
 
   logic                  snap_aged;
   logic [4:0]            snap_slot;
-  logic [9:0]            snap_row;
+  logic                  snap_lap;
   logic [STRIP_ROWS-3:0] snap_valid;
 
   logic [13:0]           newest_depth;
@@ -83,7 +83,7 @@ module range_check #(
 
   logic [13:0]           newest_rows;
   logic [4:0]            window_slot;
-  logic [9:0]            window_row;
+  logic                  window_lap;
   logic [31:0]           single_ok;
   logic [31:0]           pair_ok;
   logic                  strip_check;
@@ -103,6 +103,7 @@ module range_check #(
   logic [4:0]            group_top;
   logic [GROUPS-1:0]     top_onehot;
   logic                  sample_miss;
+  logic                  miss_full;
 
   // camera row events, transported to the spine
   always_ff @(posedge clk) begin
@@ -120,7 +121,7 @@ module range_check #(
     seen_frame_rows <= frame_rows_ended;
     seen_aged <= newest_aged;
     seen_slot <= newest_slot;
-    seen_row <= newest_row;
+    seen_lap <= newest_lap;
     seen_valid <= ended_valid;
   end
 
@@ -154,7 +155,7 @@ module range_check #(
     if (line_accepted) begin
       snap_aged <= seen_aged;
       snap_slot <= seen_slot;
-      snap_row <= seen_row;
+      snap_lap <= seen_lap;
       snap_valid <= seen_valid;
     end
   end
@@ -178,7 +179,7 @@ module range_check #(
     if (row_start) begin
       newest_rows <= newest_depth;
       window_slot <= newest_slot_now;
-      window_row <= snap_row - 10'(!snap_aged);
+      window_lap <= snap_lap ^ (!snap_aged && snap_slot == 5'd0);
       single_ok <= single_ok_next;
       pair_ok <= pair_ok_next;
     end
@@ -195,9 +196,9 @@ module range_check #(
 
   always_comb begin
     for (int d = 0; d < SERVED_ROWS; d++) begin
-      int slot;
-      slot = (int'(window_slot) - d + STRIP_ROWS) % STRIP_ROWS;
-      strip_fault[d] = single_ok[d] && !(tag_complete[slot] && tag_row[slot] == window_row - 10'(d));
+      logic [4:0] slot;
+      slot = 5'((int'(window_slot) - d + STRIP_ROWS) % STRIP_ROWS);
+      strip_fault[d] = single_ok[d] && !(tag_complete[slot] && tag_lap[slot] == (window_lap ^ (int'(window_slot) < d)));
     end
   end
 
@@ -253,12 +254,15 @@ module range_check #(
     right_odd <= !x0[0] || x0 == 11'd2047;
   end
 
-  // misses, counted at E6
+  // misses, counted at E6, with the saturation held in a flag of its own to
+  // keep the 32-bit compare out of the increment path
   always_ff @(posedge clk) begin
     if (core_reset) begin
       miss_count <= '0;
-    end else if (sample_miss && miss_count != '1) begin
+      miss_full <= 1'b0;
+    end else if (sample_miss && !miss_full) begin
       miss_count <= miss_count + 32'd1;
+      miss_full <= miss_count == 32'hffff_fffe;
     end
   end
 

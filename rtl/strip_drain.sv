@@ -21,7 +21,7 @@ module strip_drain #(
   output logic [35:0]                  odd_pixel,
 
   // slot tags
-  output logic [STRIP_ROWS-1:0][9:0]   tag_row,
+  output logic [STRIP_ROWS-1:0]        tag_lap,
   output logic [STRIP_ROWS-1:0]        tag_complete
 );
 
@@ -30,7 +30,7 @@ module strip_drain #(
   localparam logic [9:0] LAST_PAIR = 10'd1023;
 
   typedef struct packed {
-    logic [2:0][9:0]  row;
+    logic [2:0]       lap;
     logic [2:0][4:0]  slot;
     logic [2:0]       start;
     logic [1:0]       count;
@@ -41,7 +41,8 @@ module strip_drain #(
 
   entry_t       arriving;
   logic [4:0]   second_slot;
-  logic [9:0]   second_row;
+  logic         second_lap;
+  logic [8:0]   unused_bits;
   entry_t       head;
   entry_t       next;
   logic         head_valid;
@@ -52,20 +53,20 @@ module strip_drain #(
   logic [35:0]  a_pixel;
   logic         a_start;
   logic [4:0]   a_slot;
-  logic [9:0]   a_row;
+  logic         a_lap;
   logic         b_in_head;
   logic [35:0]  b_pixel;
   logic         b_start;
   logic         b_ready;
+  logic         exhausted;
   logic [2:0]   consumed_end;
-  logic [2:0]   carry;
+  logic         carry;
   logic         head_done;
-  logic         next_done;
   logic [9:0]   pair_now;
   logic         a_half;
   logic [4:0]   a_group;
 
-  logic         head_from_next;
+  logic         head_load;
   logic         head_from_read;
   logic         next_from_read;
   logic [1:0]   held_after;
@@ -88,20 +89,22 @@ module strip_drain #(
     end
   end
 
-  // word layout: pixels, count, row starts, then the slot and row of lane 0
+  // word layout: pixels, count, row starts, then the slot and lap of lane 0,
+  // and spare bits written zero
+  assign unused_bits = read_word[127:119];
   assign arriving.pixel = read_word[107:0];
   assign arriving.count = read_word[109:108];
   assign arriving.start = read_word[112:110];
   assign second_slot = slot_after(read_word[117:113], read_word[111]);
-  assign second_row = read_word[127:118] + 10'(read_word[111]);
+  assign second_lap = read_word[118] ^ (read_word[111] && read_word[117:113] == LAST_SLOT);
   assign arriving.slot = {slot_after(second_slot, read_word[112]), second_slot, read_word[117:113]};
-  assign arriving.row = {second_row + 10'(read_word[112]), second_row, read_word[127:118]};
+  assign arriving.lap = {second_lap ^ (read_word[112] && second_slot == LAST_SLOT), second_lap, read_word[118]};
 
   // pixel a always sits at an even column, b is the next pixel in the stream
   assign a_pixel = head.pixel[position];
   assign a_start = head.start[position];
   assign a_slot = head.slot[position];
-  assign a_row = head.row[position];
+  assign a_lap = head.lap[position];
   assign b_in_head = 3'(position) + 3'd1 < 3'(head.count);
   assign b_pixel = b_in_head ? head.pixel[position + 2'd1] : next.pixel[0];
   assign b_start = b_in_head ? head.start[position + 2'd1] : next.start[0];
@@ -109,21 +112,23 @@ module strip_drain #(
 
   // An odd-length row leaves its last pixel waiting for the next word, which
   // tells whether b still belongs to the row. Valid rows never wait here.
-  assign write = head_valid && b_ready && !window;
+  assign exhausted = 2'(position) == head.count;
+  assign write = head_valid && !exhausted && b_ready && !window;
   assign write_pair = write && !b_start;
 
+  // A pair that ends in the first pixel of the next word moves that word to
+  // the head with one pixel taken. A word of one pixel is then exhausted and
+  // leaves in the following cycle, which keeps the head load select on a
+  // register.
   assign consumed_end = 3'(position) + (write_pair ? 3'd2 : 3'd1);
-  assign carry = consumed_end - 3'(head.count);
-  assign head_done = write && consumed_end >= 3'(head.count);
-  assign next_done = head_done && carry == 3'd1 && next.count == 2'd1;
+  assign carry = consumed_end > 3'(head.count);
+  assign head_done = head_valid && (exhausted || (write && consumed_end >= 3'(head.count)));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       position <= '0;
-    end else if (next_done) begin
-      position <= '0;
     end else if (head_done) begin
-      position <= carry[1:0];
+      position <= 2'(write && carry);
     end else if (write) begin
       position <= consumed_end[1:0];
     end
@@ -136,7 +141,7 @@ module strip_drain #(
 
   always_ff @(posedge clk) begin
     if (write) begin
-      pair <= pair_now + 10'd1;
+      pair <= a_start ? 10'd1 : pair + 10'd1;
     end
   end
 
@@ -148,9 +153,9 @@ module strip_drain #(
   assign even_pixel = a_pixel;
   assign odd_pixel = b_pixel;
 
-  // word queue
-  assign head_from_next = head_done && next_valid && !next_done;
-  assign head_from_read = read_valid && (!head_valid || (head_done && !head_from_next));
+  // word queue, where the next word always moves up when the head leaves
+  assign head_from_read = read_valid && (!head_valid || (head_done && !next_valid));
+  assign head_load = (head_done && next_valid) || head_from_read;
   assign next_from_read = read_valid && !head_from_read;
 
   always_ff @(posedge clk) begin
@@ -158,14 +163,14 @@ module strip_drain #(
       head_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      head_valid <= (head_valid && !head_done) || head_from_next || head_from_read;
+      head_valid <= (head_valid && !head_done) || head_load;
       next_valid <= (next_valid && !head_done) || next_from_read;
     end
   end
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_from_next || head_from_read || core_reset),
+    .enable      (head_load || core_reset),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -178,7 +183,7 @@ module strip_drain #(
   );
 
   always_ff @(posedge head_clk) begin
-    head <= head_from_next ? next : arriving;
+    head <= next_valid ? next : arriving;
   end
 
   always_ff @(posedge next_clk) begin
@@ -187,7 +192,7 @@ module strip_drain #(
 
   // A read is issued only if its word finds room when it arrives two edges
   // later, counting the word already on its way.
-  assign held_after = 2'(head_valid && !head_done) + 2'(next_valid && !next_done) + 2'(read_valid);
+  assign held_after = 2'(head_valid && !head_done) + 2'(next_valid) + 2'(read_valid);
   assign pop = pop_ready && held_after <= 2'd1;
 
   // slot tags
@@ -203,7 +208,7 @@ module strip_drain #(
 
   always_ff @(posedge clk) begin
     if (write && a_start) begin
-      tag_row[a_slot] <= a_row;
+      tag_lap[a_slot] <= a_lap;
     end
   end
 
