@@ -67,7 +67,7 @@ module reproj #(
   logic [11:0]                   frame_rows_ended;
   logic                          newest_aged;
   logic [4:0]                    newest_slot;
-  logic [9:0]                    newest_row;
+  logic                          newest_lap;
   logic [STRIP_ROWS-3:0]         ended_valid;
   logic                          strip_write;
   logic                          write_pair;
@@ -75,7 +75,7 @@ module reproj #(
   logic [10:0]                   write_address;
   logic [35:0]                   even_pixel;
   logic [35:0]                   odd_pixel;
-  logic [STRIP_ROWS-1:0][9:0]    tag_row;
+  logic [STRIP_ROWS-1:0]         tag_lap;
   logic [STRIP_ROWS-1:0]         tag_complete;
 
   // display path
@@ -191,7 +191,7 @@ module reproj #(
     .rst_n_sync (ring_core_rst_n_sync)
   );
 
-  // The ports are blocked straight from the synchronizer, while control logic
+  // the ports are blocked straight from the synchronizer, while control logic
   // takes its reset two flops later and so never on an asynchronous edge.
   assign port_block = !core_rst_n_sync;
 
@@ -285,7 +285,7 @@ module reproj #(
     .frame_rows_ended (frame_rows_ended),
     .newest_aged      (newest_aged),
     .newest_slot      (newest_slot),
-    .newest_row       (newest_row),
+    .newest_lap       (newest_lap),
     .ended_valid      (ended_valid),
     .dropped_pixels   (dropped_pixels),
     .invalid_rows     (invalid_rows)
@@ -319,7 +319,7 @@ module reproj #(
     .write_address (write_address),
     .even_pixel    (even_pixel),
     .odd_pixel     (odd_pixel),
-    .tag_row       (tag_row),
+    .tag_lap       (tag_lap),
     .tag_complete  (tag_complete)
   );
 
@@ -437,9 +437,9 @@ module reproj #(
     .frame_rows_ended (frame_rows_ended),
     .newest_aged      (newest_aged),
     .newest_slot      (newest_slot),
-    .newest_row       (newest_row),
+    .newest_lap       (newest_lap),
     .ended_valid      (ended_valid),
-    .tag_row          (tag_row),
+    .tag_lap          (tag_lap),
     .tag_complete     (tag_complete),
     .coord_valid      (coord_valid),
     .coord_border     (coord_border),

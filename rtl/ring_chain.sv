@@ -37,7 +37,7 @@ module ring_chain
   assign update_op = ring_update && !ring_shift && !ring_capture && !ring_reset;
 
   // shift frame
-  // The frame captures while the ring is in reset, so that ring_out is known
+  // the frame captures while the ring is in reset, so that ring_out is known
   // from the first cycle after it and no hold path is needed behind the gate.
   assign frame_enable = ring_shift || ring_capture || ring_reset;
 
@@ -95,7 +95,7 @@ module ring_chain
   end
 
   // update pending
-  // A transfer clears the flag only if no update came after its snapshot was
+  // a transfer clears the flag only if no update came after its snapshot was
   // taken, so a configuration written during a transfer is sent again.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin

@@ -72,7 +72,7 @@ module ring_sync
     end
   end
 
-  // The snapshot stays still from the rising request until the acknowledge
+  // the snapshot stays still from the rising request until the acknowledge
   // is seen, because the core samples it without a synchronizer.
   assign snapshot_enable = config_start || ring_reset;
 
@@ -144,7 +144,7 @@ module ring_sync
   assign cfg_border = config_copy[347:312];
 
   // status, core side
-  // The hold register has no reset and no gate, so it keeps still through a
+  // the hold register has no reset and no gate, so it keeps still through a
   // core reset while the ring may still be sampling it.
   assign status_snap = !status_request && !status_ack_seen && !core_side_reset;
 
