@@ -71,15 +71,9 @@ module slice_setup (
   localparam logic [1:0] BASE_SLOT = 2'd2;
   localparam logic [1:0] BASE_QUARTER = 2'd3;
 
-  // homography targets
-  localparam logic [4:0] TARGET_H00 = 5'd16;
-  localparam logic [4:0] TARGET_H01 = 5'd17;
-  localparam logic [4:0] TARGET_H02 = 5'd18;
-  localparam logic [4:0] TARGET_H10 = 5'd19;
-  localparam logic [4:0] TARGET_H11 = 5'd20;
-  localparam logic [4:0] TARGET_H12 = 5'd21;
-  localparam logic [4:0] TARGET_H20 = 5'd22;
-  localparam logic [4:0] TARGET_H21 = 5'd23;
+  // targets beyond the slots: the running sum alone, or the next homography
+  localparam logic [4:0] TARGET_SUM = 5'd16;
+  localparam logic [4:0] TARGET_NEXT = 5'd17;
 
   typedef struct packed {
     logic [3:0] left;
@@ -144,20 +138,20 @@ module slice_setup (
       6'd24: program_step = step(4'd7, RIGHT_CY, 5'd28, BASE_LAST, 1'b0, 5'd4);
 
       // H00, H01, H10, H11
-      6'd25: program_step = step(4'd0, RIGHT_INV_FX, 5'd22, BASE_ZERO, 1'b0, TARGET_H00);
-      6'd26: program_step = step(4'd1, RIGHT_INV_FY, 5'd22, BASE_ZERO, 1'b0, TARGET_H01);
-      6'd27: program_step = step(4'd3, RIGHT_INV_FX, 5'd22, BASE_ZERO, 1'b0, TARGET_H10);
-      6'd28: program_step = step(4'd4, RIGHT_INV_FY, 5'd22, BASE_ZERO, 1'b0, TARGET_H11);
+      6'd25: program_step = step(4'd0, RIGHT_INV_FX, 5'd22, BASE_ZERO, 1'b0, TARGET_NEXT);
+      6'd26: program_step = step(4'd1, RIGHT_INV_FY, 5'd22, BASE_ZERO, 1'b0, TARGET_NEXT);
+      6'd27: program_step = step(4'd3, RIGHT_INV_FX, 5'd22, BASE_ZERO, 1'b0, TARGET_NEXT);
+      6'd28: program_step = step(4'd4, RIGHT_INV_FY, 5'd22, BASE_ZERO, 1'b0, TARGET_NEXT);
 
       // H02, H12
-      6'd29: program_step = step(4'd2, RIGHT_FX, 5'd28, BASE_ZERO, 1'b0, TARGET_H02);
-      6'd30: program_step = step(4'd8, RIGHT_CX, 5'd28, BASE_LAST, 1'b0, TARGET_H02);
-      6'd31: program_step = step(4'd5, RIGHT_FY, 5'd28, BASE_ZERO, 1'b0, TARGET_H12);
-      6'd32: program_step = step(4'd8, RIGHT_CY, 5'd28, BASE_LAST, 1'b0, TARGET_H12);
+      6'd29: program_step = step(4'd2, RIGHT_FX, 5'd28, BASE_ZERO, 1'b0, TARGET_SUM);
+      6'd30: program_step = step(4'd8, RIGHT_CX, 5'd28, BASE_LAST, 1'b0, TARGET_NEXT);
+      6'd31: program_step = step(4'd5, RIGHT_FY, 5'd28, BASE_ZERO, 1'b0, TARGET_SUM);
+      6'd32: program_step = step(4'd8, RIGHT_CY, 5'd28, BASE_LAST, 1'b0, TARGET_NEXT);
 
       // H20, H21
-      6'd33: program_step = step(4'd6, RIGHT_INV_FX, 5'd16, BASE_ZERO, 1'b0, TARGET_H20);
-      default: program_step = step(4'd7, RIGHT_INV_FY, 5'd16, BASE_ZERO, 1'b0, TARGET_H21);
+      6'd33: program_step = step(4'd6, RIGHT_INV_FX, 5'd16, BASE_ZERO, 1'b0, TARGET_NEXT);
+      default: program_step = step(4'd7, RIGHT_INV_FY, 5'd16, BASE_ZERO, 1'b0, TARGET_NEXT);
     endcase
   endfunction
 
@@ -215,6 +209,8 @@ module slice_setup (
   logic [39:0]             next_h12;
   logic [47:0]             next_h20;
   logic [47:0]             next_h21;
+  logic                    next_enable;
+  logic                    next_clk;
 
   logic                    active_enable;
   logic                    active_clk;
@@ -468,21 +464,25 @@ module slice_setup (
     end
   end
 
-  // next homography
-  always_ff @(posedge setup_clk) begin
-    if (writing) begin
-      case (operation.target)
-        TARGET_H00: next_h00 <= sum[39:0];
-        TARGET_H01: next_h01 <= sum[39:0];
-        TARGET_H02: next_h02 <= sum[39:0];
-        TARGET_H10: next_h10 <= sum[39:0];
-        TARGET_H11: next_h11 <= sum[39:0];
-        TARGET_H12: next_h12 <= sum[39:0];
-        TARGET_H20: next_h20 <= sum;
-        TARGET_H21: next_h21 <= sum;
-        default: ;
-      endcase
-    end
+  // next homography, a chain that takes the eight results in program order
+  assign next_enable = (writing & (operation.target == TARGET_NEXT)) | core_reset;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_enable),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_h00 <= next_h01;
+    next_h01 <= next_h10;
+    next_h10 <= next_h11;
+    next_h11 <= next_h02;
+    next_h02 <= next_h12;
+    next_h12 <= next_h20[39:0];
+    next_h20 <= next_h21;
+    next_h21 <= sum;
   end
 
   // active homography, the identity after a core reset
