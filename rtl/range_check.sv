@@ -202,7 +202,11 @@ module range_check #(
     end
   end
 
-  a_served_rows_written : assert property (@(posedge clk) core_reset || !strip_check || strip_fault == '0);
+  always_ff @(posedge clk) begin
+    if (strip_check && !core_reset) begin
+      a_served_rows_written : assert (strip_fault == '0);
+    end
+  end
 
   // sample position
   always_ff @(posedge clk) begin
