@@ -86,9 +86,12 @@ core reset.
 
    * - edge
      - event
+   * - E2
+     - ``line_accepted`` is registered, and the deadline is decided in the
+       cycle after it
    * - E3
-     - ``row_start`` is registered, and the answered row, the sync check and
-       the deadline are decided in the cycle after it
+     - ``row_start`` is registered, and the answered row and the sync check
+       are decided in the cycle after it
    * - E4
      - ``coord_valid`` rises with column 0 in the output register
    * - E5 to E2051
@@ -133,8 +136,8 @@ a + 1, or 0 if a + 1 is ``cfg_disp_rows`` or more, and p is prepared from the
 next switch edge. The samples of a row answered with border keep flowing
 through the pipeline and are cleared at step 0.
 
-``slice_deadline`` is high in the cycle after E3 of a line start without
-``row_frame`` whose answered row a satisfies a + 2 = ``cfg_disp_rows``, or
+``slice_deadline`` is high in the cycle after E2 of a line start without
+``line_frame`` whose answered row a satisfies a + 2 = ``cfg_disp_rows``, or
 a + 2 < ``cfg_disp_rows`` with a + 2 a multiple of 16. ``slice_switch`` is
 high in the cycle before a switch edge whose prepared row is a multiple of
 16, which includes row 0. It is also high while ``core_reset`` is asserted,
@@ -220,9 +223,8 @@ loads the identity.
    * - pose completed before the deadline, or with no deadline pending
      - setup starts, and ``replaced_pose_count`` increments if another pose is
        in setup or has finished and is not switched in
-   * - pose completed at the E3 edge of a deadline
-     - as before the deadline
-   * - pose completed after the E3 edge of a deadline and before the switch
+   * - pose completed at or after the E3 edge of a deadline and before the
+       switch
      - the pose waits, and its setup starts at the switch edge, replacing a
        pose still in setup
    * - pose completed at a switch edge
@@ -274,10 +276,14 @@ Ports
      - in
      - 1
      - core clock, synchronous reset, clock-gate test enable
+   * - ``line_accepted``, ``line_frame``
+     - in
+     - 1
+     - accepted line start at E2 and its ``comp_frame_start``
    * - ``row_start``, ``row_frame``
      - in
      - 1
-     - accepted line start at E3 and its ``comp_frame_start``
+     - the same at E3
    * - ``cfg_disp_rows``
      - in
      - 12
@@ -297,7 +303,7 @@ Ports
    * - ``slice_deadline``
      - out
      - 1
-     - deadline, high in the cycle after E3
+     - deadline, high in the cycle after E2
    * - ``slice_switch``
      - out
      - 1

@@ -3,7 +3,9 @@ module coord_gen (
   input  logic        core_reset,
   input  logic        scan_en,
 
-  // accepted line start at E3
+  // accepted line start at E2 and again at E3
+  input  logic        line_accepted,
+  input  logic        line_frame,
   input  logic        row_start,
   input  logic        row_frame,
 
@@ -131,7 +133,8 @@ module coord_gen (
     end
   end
 
-  assign slice_deadline = row_start & ~row_frame & deadline_armed;
+  // taken from E2, so that a pose completed at the E3 edge already waits
+  assign slice_deadline = line_accepted & ~line_frame & deadline_armed;
 
   // the switch of the first row after a core reset is its first edge out of reset
   always_ff @(posedge clk) begin
