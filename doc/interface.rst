@@ -133,7 +133,8 @@ domain it is ``ring_rst_n``, and ``ring_rst_n`` also resets the core's
 configuration copy at ``clk`` edges counted in the same way.
 
 While the core is in reset, camera pixels and markers, pose words and line
-starts are ignored, and ``comp_pixel_valid`` is low. ``pose_ready`` falls as
+starts are ignored, and ``comp_pixel_valid`` is low from the first ``clk``
+edge after ``rst_n`` is asserted. ``pose_ready`` falls as
 soon as ``rst_n`` is asserted, without waiting for an edge, and is low at R1
 to R5. While the ring is in reset, ``ring_shift``, ``ring_update`` and
 ``ring_capture`` are ignored.
@@ -215,7 +216,9 @@ pixel is sampled at E17 and the last at E2064. The row answered, the
 homography and the served rows follow Reprojection engine, Coordinates and
 latency. A sync error gives a row of the border colour at the same time.
 
-A core reset lowers ``comp_pixel_valid`` at once and ends the row being sent.
+A core reset lowers ``comp_pixel_valid`` at the first ``clk`` edge after its
+assertion and ends the row being sent. The valid leaves a register with no
+gate after it, because the compositor budget leaves no room for one.
 No row is sent for a line start ignored in reset.
 
 Register ring
@@ -450,7 +453,8 @@ Collisions
    * - a line start without ``comp_frame_start`` after row ``disp_rows`` - 1
      - answers row ``disp_rows``, sync error, the generator restarts at row 0
    * - ``rst_n`` during a row
-     - ``comp_pixel_valid`` falls at once, and the rest of the row is not sent
+     - ``comp_pixel_valid`` falls at the next ``clk`` edge, and the rest of the
+       row is not sent
    * - ``rst_n`` during a pose
      - the accepted words are lost, and the words after the reset are
        discarded up to the next ``pose_last``

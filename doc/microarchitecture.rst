@@ -21,8 +21,9 @@ pin in place of the synchronizer output.
    * - ``u_core_rst_sync``
      - ``clk``
      - ``rst_n``
-     - ``core_rst_n_sync``: blocks the core ports at once (``pose_ready``,
-       ISP intake, line starts, ``comp_pixel_valid``)
+     - ``core_rst_n_sync``: blocks the core ports (``pose_ready`` at once,
+       ISP intake and line starts at the next edge, ``comp_pixel_valid``
+       through the D input of its output register)
    * - ``u_cfg_rst_sync``
      - ``clk``
      - ``ring_rst_n``

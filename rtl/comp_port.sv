@@ -134,15 +134,14 @@ module comp_port (
     pixel_e15 <= pixel_e14;
   end
 
-  // The pixel registers drive the pins with no logic after them, because the
-  // compositor leaves too little of the cycle for a gate. The valid alone
-  // passes one gate, so that a core reset lowers it without waiting for an
-  // edge.
+  // The output registers drive the pins with no logic after them, because the
+  // compositor leaves too little of the cycle for a gate. A core reset clears
+  // the valid at the first edge after its assertion.
   always_ff @(posedge clk) begin
-    valid_out <= valid_e15;
+    valid_out <= valid_e15 && !port_block;
     comp_pixel <= pixel_e15;
   end
 
-  assign comp_pixel_valid = valid_out && !port_block;
+  assign comp_pixel_valid = valid_out;
 
 endmodule
