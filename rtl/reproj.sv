@@ -400,6 +400,8 @@ module reproj #(
     .clk              (clk),
     .core_reset       (core_reset),
     .scan_en          (scan_en),
+    .line_accepted    (line_accepted),
+    .line_frame       (line_frame),
     .row_start        (row_start),
     .row_frame        (row_frame),
     .cfg_disp_rows    (cfg_disp_rows),
