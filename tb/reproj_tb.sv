@@ -11,6 +11,8 @@ module reproj_tb;
   real period_ns;
   real half_period_ns;
   real ring_phase_ns;
+  real clk_toggle_ns;
+  real ring_toggle_ns;
 
   // ports
   logic clk;
@@ -109,18 +111,22 @@ module reproj_tb;
   // clocks
   initial begin
     clk = 1'b0;
+    clk_toggle_ns = 0.0;
     forever begin
       #(half_period_ns);
       clk = ~clk;
+      clk_toggle_ns = $realtime;
     end
   end
 
   initial begin
     ring_clk = 1'b0;
+    ring_toggle_ns = 0.0;
     #(ring_phase_ns);
     forever begin
       #5.0;
       ring_clk = ~ring_clk;
+      ring_toggle_ns = $realtime;
     end
   end
 
@@ -161,7 +167,7 @@ module reproj_tb;
 
   // expected output rows, oldest first
   reproj_row expected_rows[$];
-  bit expected_dropped[$];
+  longint expected_drop_edge[$];
   longint row_first_edge;
   int row_pixels;
   int row_mismatches;
@@ -169,10 +175,15 @@ module reproj_tb;
   int next_camera_frame;
   longint watchdog_edges;
   longint pose_words_taken;
+  longint ring_release_cycle;
+  longint last_row_ring_cycle;
+  longint reset_fall_cycle;
 
   // ring
   logic [FRAME_BITS-1:0] ring_read_frame;
   bit ring_status_checked;
+  bit [FRAME_BITS-1:0] expected_frame;
+  bit [FRAME_BITS-1:0] expected_known;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -208,6 +219,9 @@ module reproj_tb;
     next_camera_frame = 0;
     watchdog_edges = 0;
     pose_words_taken = 0;
+    reset_fall_cycle = -1;
+    ring_release_cycle = 0;
+    last_row_ring_cycle = 0;
 
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -245,7 +259,7 @@ module reproj_tb;
     while (model.rows_pending() > 0) begin
       row = model.next_row();
       expected_rows.push_back(row);
-      expected_dropped.push_back(1'b0);
+      expected_drop_edge.push_back(0);
     end
     check_output();
   end
@@ -255,22 +269,23 @@ module reproj_tb;
     model.ring_edge(ring_rst_n, rst_n, ring_in, ring_shift, ring_update, ring_capture, ring_out);
   end
 
-  // rows in flight are lost when rst_n is asserted, and the pixel port closes at once
+  // Rows in flight are lost when rst_n is asserted. pose_ready falls at once, and
+  // the output register clears comp_pixel_valid at the first clk edge after it.
   always @(negedge rst_n) begin
-    foreach (expected_dropped[i])
-      expected_dropped[i] = 1'b1;
+    reset_fall_cycle = cycle;
+    foreach (expected_drop_edge[i])
+      if (expected_drop_edge[i] == 0)
+        expected_drop_edge[i] = cycle + 2;
     #0.001;
     if (pose_ready !== 1'b0)
       report("pose_ready not low at once when rst_n is asserted");
-    if (comp_pixel_valid !== 1'b0)
-      report("comp_pixel_valid not low at once when rst_n is asserted");
   end
 
   always @(negedge clk) begin
     if (rst_n === 1'b0 && pose_ready !== 1'b0)
       report("pose_ready high while rst_n is asserted");
-    if (rst_n === 1'b0 && comp_pixel_valid !== 1'b0)
-      report("comp_pixel_valid high while rst_n is asserted");
+    if (rst_n === 1'b0 && cycle > reset_fall_cycle && comp_pixel_valid !== 1'b0)
+      report("comp_pixel_valid high after the first clk edge of a core reset");
   end
 
   // The output register drives pixel u at edge E16 + u, so it is seen at the
@@ -288,14 +303,14 @@ module reproj_tb;
       first = row.line_cycle + LINE_LATENCY + 1;
       if (cycle < first + COLUMNS)
         break;
-      finish_row(row, expected_dropped[0]);
+      finish_row(row, expected_drop_edge[0] != 0);
       void'(expected_rows.pop_front());
-      void'(expected_dropped.pop_front());
+      void'(expected_drop_edge.pop_front());
     end
     if (expected_rows.size() > 0) begin
       row = expected_rows[0];
       first = row.line_cycle + LINE_LATENCY + 1;
-      if (cycle >= first && !expected_dropped[0]) begin
+      if (cycle >= first && (expected_drop_edge[0] == 0 || cycle < expected_drop_edge[0])) begin
         expected_valid = 1'b1;
         u = int'(cycle - first);
       end
@@ -339,6 +354,7 @@ module reproj_tb;
   endtask
 
   function automatic void finish_row(reproj_row row, bit dropped);
+    last_row_ring_cycle = ring_cycle;
     if (dropped)
       rows_cut++;
     else
@@ -403,9 +419,11 @@ module reproj_tb;
   end
 
   // waits
+  // returns at the falling edge after edge target, where the edge count is settled
   task automatic wait_edge(longint target);
+    @(negedge clk);
     while (cycle < target)
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
   task automatic wait_cycles(int count);
@@ -419,18 +437,14 @@ module reproj_tb;
   // Moves an asynchronous pin change off both clocks' edges, so the bench and the
   // design sample the same value.
   task automatic clear_of_edges();
-    real now_ps;
-    real ring_ps;
-    real clk_ps;
-    now_ps = $realtime * 1000.0;
+    real clk_since;
+    real ring_since;
     for (int tries = 0; tries < 8; tries++) begin
-      ring_ps = now_ps - ring_phase_ns * 1000.0;
-      ring_ps = ring_ps - 5000.0 * $floor(ring_ps / 5000.0);
-      clk_ps = now_ps - half_period_ns * 1000.0 * $floor(now_ps / (half_period_ns * 1000.0));
-      if (ring_ps > 30.0 && ring_ps < 4970.0 && clk_ps > 30.0 && clk_ps < half_period_ns * 1000.0 - 30.0)
+      clk_since = $realtime - clk_toggle_ns;
+      ring_since = $realtime - ring_toggle_ns;
+      if (clk_since > 0.03 && clk_since < half_period_ns - 0.03 && ring_since > 0.03 && ring_since < 4.97)
         break;
       #0.061;
-      now_ps = $realtime * 1000.0;
     end
   endtask
 
@@ -449,6 +463,7 @@ module reproj_tb;
     #(length_ns);
     clear_of_edges();
     ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
   endtask
 
   task automatic both_reset(real length_ns, real skew_ns);
@@ -465,6 +480,7 @@ module reproj_tb;
       #(skew_ns);
     clear_of_edges();
     ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
   endtask
 
   // register ring host
@@ -491,13 +507,45 @@ module reproj_tb;
     ring_pulse_update();
   endtask
 
+  // names the ring fields in which a read frame differs from the capture
+  function automatic void describe_frame_difference(logic [FRAME_BITS-1:0] seen, bit [FRAME_BITS-1:0] expected,
+                                                    bit [FRAME_BITS-1:0] known);
+    string names[20];
+    int bounds[21];
+    bit [FRAME_BITS-1:0] wrong;
+    names = '{"fx", "fy", "cx", "cy", "inv_fx", "inv_fy", "plane_x", "plane_y", "plane_z", "cam_rows",
+              "disp_rows", "border", "miss_count", "late_pose_count", "replaced_pose_count",
+              "discarded_pose_words", "sync_error_count", "ignored_line_starts", "dropped_pixels",
+              "invalid_rows"};
+    bounds = '{0, 32, 64, 96, 128, 160, 192, 224, 256, 288, 300, 312, 348, 380, 396, 412, 428, 444, 460,
+               476, 492};
+    wrong = (seen ^ expected) & known;
+    for (int f = 0; f < 20; f++) begin
+      logic [63:0] seen_field;
+      logic [63:0] expected_field;
+      if (wrong[bounds[f] +: 1] === 1'b0 && (wrong >> bounds[f]) << (FRAME_BITS - (bounds[f + 1] - bounds[f])) == '0)
+        continue;
+      seen_field = '0;
+      expected_field = '0;
+      for (int b = bounds[f]; b < bounds[f + 1]; b++) begin
+        seen_field[b - bounds[f]] = seen[b];
+        expected_field[b - bounds[f]] = expected[b];
+      end
+      $display("ring field %s read as %0h, captured value expected %0h", names[f], seen_field, expected_field);
+    end
+  endfunction
+
   // Captures and shifts the frame out, bit 0 first, shifting frame_in behind it.
   task automatic ring_read(logic [FRAME_BITS-1:0] frame_in, bit recirculate);
+    while (ring_rst_n !== 1'b1 || ring_cycle < ring_release_cycle + 5)
+      @(negedge ring_clk);
     @(negedge ring_clk);
     ring_capture = 1'b1;
     @(negedge ring_clk);
     ring_capture = 1'b0;
     ring_status_checked = &model.frame_known[FRAME_BITS-1:CONFIG_BITS];
+    expected_frame = model.frame;
+    expected_known = model.frame_known;
     for (int i = 0; i < FRAME_BITS; i++) begin
       ring_read_frame[i] = ring_out;
       ring_in = recirculate ? ring_out : frame_in[i];
@@ -506,10 +554,12 @@ module reproj_tb;
     end
     ring_shift = 1'b0;
     ring_in = 1'b0;
+    describe_frame_difference(ring_read_frame, expected_frame, expected_known);
   endtask
 
   task automatic configure(config_t value);
     longint limit;
+    wait_ring(6);
     ring_write(value);
     limit = cycle + 200000;
     while (!model.config_settled() && cycle < limit)
@@ -518,12 +568,18 @@ module reproj_tb;
       report("configuration never settled in the model");
   endtask
 
-  // status is read when no row is in flight, so every counter has stopped
+  // A row's misses are all counted once its last pixel has left, so status is
+  // read 40 ring_clk periods after that as well as after the model's last change.
+  function automatic bit status_quiet();
+    return expected_rows.size() == 0 && ring_cycle > last_row_ring_cycle + 40 &&
+           model.status_settled() && !model.core_in_reset();
+  endfunction
+
   task automatic read_status(string label, bit must_check);
     status_t seen;
     longint limit;
     limit = cycle + 400000;
-    while ((expected_rows.size() > 0 || !model.status_settled() || model.core_in_reset()) && cycle < limit)
+    while (!status_quiet() && cycle < limit)
       @(posedge clk);
     ring_read('0, 1'b1);
     seen = frame_status(ring_read_frame);
@@ -587,10 +643,14 @@ module reproj_tb;
     #(100.0 + real'(random_range(0, 40)));
     clear_of_edges();
     ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
     #(real'(random_range(0, 20)));
     clear_of_edges();
     rst_n = 1'b1;
-    wait_cycles(20);
+    wait_ring(6);
+
+    // a lone word with pose_last ends the discard that follows a reset
+    pose_plan.push_back('{cycle + 1, 32'd0, 1'b1});
   endtask
 
   task automatic finish_run();
@@ -778,11 +838,11 @@ module reproj_tb;
     for (int k = 0; k <= 12; k++) begin
       taken_start = pose_words_taken;
       plan_pose(cycle + 4, shift_pose(k, -k), 11);
-      while (pose_words_taken < taken_start + k)
-        @(posedge clk);
-      if (k == 12)
-        wait_cycles(3);
       @(negedge clk);
+      while (pose_words_taken < taken_start + k)
+        @(negedge clk);
+      if (k == 12)
+        repeat (3) @(negedge clk);
       #(period_ns * 0.3);
       length_ns = 60.0 + real'(random_range(0, 40));
       release_edge = cycle + longint'(length_ns / period_ns);
@@ -886,10 +946,7 @@ module reproj_tb;
     longint display_first;
     longint line_at;
 
-    // defaults after reset
-    ring_read('0, 1'b1);
-    if (!ring_status_checked)
-      report("status after reset was not predicted");
+    read_status("after reset", 1'b1);
 
     first = small_config(20, 20, 36'h9ab_cde_f01);
     first.fx = 32'd1100 << 16;
@@ -925,16 +982,16 @@ module reproj_tb;
     line_plan.push_back('{cycle + 5, 1'b1, 1});
     wait_traffic_done();
 
-    // ring_rst_n alone while rows are read, released just before a line start
+    // ring_rst_n alone between two rows, with R5 of the core's copy at E0 of the next line start
     configure(first);
     camera_first = cycle + 64;
     display_first = camera_first + 3 * LINE_GAP + 1000;
     void'(plan_camera_frames(camera_first, 2, 20));
     plan_lines(display_first, 0, 30, 20, LINE_GAP);
     line_at = line_edge(display_first, 6);
-    wait_edge(line_at - 80);
-    @(negedge clk);
-    ring_reset(60.0);
+    wait_edge(line_at - 69);
+    #(period_ns * 0.3);
+    ring_reset(64.0 * period_ns);
     plan_pose(cycle + 1, shift_pose(2, -2), 11);
     wait_edge(line_edge(display_first, 9));
     configure(first);
@@ -1045,7 +1102,7 @@ module reproj_tb;
       setting = small_config(20, 16, 36'(64'h111_0000_0001 * (step + 2)));
 
       // reads the status left by the step before while the next frame goes in
-      while (expected_rows.size() > 0 || !model.status_settled() || model.core_in_reset())
+      while (!status_quiet())
         @(posedge clk);
       ring_read({{STATUS_FIELD_BITS{1'b0}}, setting}, 1'b0);
       status_checks++;
