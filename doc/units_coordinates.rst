@@ -12,7 +12,7 @@ Arithmetic, and every result is exact to the bit.
 Coordinate pipeline
 -------------------
 
-The coordinate pipeline is one numerator stage followed by the fifteen stages
+The coordinate pipeline is one numerator stage followed by the sixteen stages
 of the divide. All of it sits behind one ``clock_gate``, whose enable is high
 while a row is sent and whenever the last stage holds no valid sample, so the
 pipeline stops as soon as the first coordinate of a prepared row reaches the
@@ -25,7 +25,7 @@ last stage. That stage is the output register (``coord_x``, ``coord_y``,
    * - stage
      - operation
    * - numerator
-     - W stepped by H20 per column, and X and Y by H00 and H10 eleven
+     - W stepped by H20 per column, and X and Y by H00 and H10 twelve
        columns behind W
    * - 1
      - far test on W, normalization of W by 32 and 16
@@ -38,40 +38,42 @@ last stage. That stage is the output register (``coord_x``, ``coord_y``,
    * - 5
      - g = (2\ :sup:`46` - m r0) >>> 22, so that e0 = 2\ :sup:`24` + g
    * - 6
-     - r0 g in two halves of g
+     - r0 g in three 6-bit parts of g
    * - 7
-     - r1 = (r0 2\ :sup:`24` + r0 g) >> 24
+     - (r0 g) >>> 24
    * - 8
-     - m r1 in byte products, as far as the low 32 bits need
+     - r1 = r0 + ((r0 g) >>> 24), which equals (r0 e0) >> 24
    * - 9
-     - f = (2\ :sup:`46` - m r1) >> 22, so that e1 = 2\ :sup:`24` + f
+     - m r1 in byte products, as far as the low 32 bits need
    * - 10
-     - r1 f in two halves of f
+     - f = (2\ :sup:`46` - m r1) >> 22, so that e1 = 2\ :sup:`24` + f
    * - 11
-     - r2 = (r1 2\ :sup:`24` + r1 f) >> 24
+     - r1 f in two halves of f
    * - 12
-     - Xs r2 and Ys r2 in byte products of r2, 32-bit test of Xs and Ys
+     - r2 = (r1 2\ :sup:`24` + r1 f) >> 24
    * - 13
-     - the products P
+     - Xs r2 and Ys r2 in byte products of r2, 32-bit test of Xs and Ys
    * - 14
-     - Q = P >>> (k - 20), which must fit 23 bits
+     - the products P
    * - 15
+     - Q = P >>> (k - 20), which must fit 23 bits
+   * - 16
      - x8 = (Q + 1) >>> 1 and y8 alike, range test, output register
 
-Stages 5 and 9 rest on two bounds that hold for every m from 2\ :sup:`23` to
+Stages 5 and 10 rest on two bounds that hold for every m from 2\ :sup:`23` to
 2\ :sup:`24` - 1, found by evaluating all of them: 2\ :sup:`46` - m r0 lies
 within ±2\ :sup:`39`, and 2\ :sup:`46` - m r1 lies in [0, 2\ :sup:`32`). The
 low 40 and 32 bits of the products therefore give e0 and e1 exactly, and
 e1 - 2\ :sup:`24` never exceeds 1,010, so r1 e1 needs only a 23 x 10
-multiply. Stage 15 uses (P + 2\ :sup:`k-20`) >>> (k - 19) = ((P >>> (k - 20))
+multiply. Stage 16 uses (P + 2\ :sup:`k-20`) >>> (k - 19) = ((P >>> (k - 20))
 + 1) >>> 1. The seed table T is a constant of ``proj_divide``, computed by a
 constant function from its formula.
 
 The numerator registers also build the first column of a row. Step 0 of a
 preparation loads the new homography, and W = H21 v + (H22 << 22) is formed
 by Horner's rule over the 11 bits of the row in steps 1 to 12. X and Y are
-formed the same way in steps 12 to 23, eleven steps later, because they meet
-their sample at stage 12 of the divide.
+formed the same way in steps 13 to 24, twelve steps later, because they meet
+their sample at stage 13 of the divide.
 
 Row timing
 ----------
@@ -104,9 +106,9 @@ core reset.
        loaded and preparation step 0 clears the pipeline
    * - B + 12
      - W of column 0 in the numerator stage
-   * - B + 23
+   * - B + 24
      - X and Y of column 0 in their numerator registers
-   * - B + 27
+   * - B + 28
      - column 0 held in the output register
 
 .. list-table::
@@ -119,7 +121,7 @@ core reset.
      - 2,052
      - switch edge after E0 of the line start that answered the previous row
    * - ``PREPARE_CYCLES``
-     - 24
+     - 25
      - a line start finds its row held if its E0 is at least this many cycles
        after the switch edge of that row's preparation
 

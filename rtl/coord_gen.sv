@@ -38,13 +38,13 @@ module coord_gen (
 
   localparam int LAST_COLUMN = 2047;
 
-  // the new homography loads at step 0 and W is built in steps 1 to 12; X and Y follow eleven
-  // steps later, so that each sample meets its numerators at the eleventh stage of the divide
+  // the new homography loads at step 0 and W is built in steps 1 to 12; X and Y follow twelve
+  // steps later, so that each sample meets its numerators at the twelfth stage of the divide
   localparam int HORNER_STEPS = 11;
   localparam int W_CONSTANT_STEP = 12;
-  localparam int XY_FIRST_STEP = 12;
-  localparam int XY_CONSTANT_STEP = 23;
-  localparam logic [4:0] PREPARED = 5'd24;
+  localparam int XY_FIRST_STEP = 13;
+  localparam int XY_CONSTANT_STEP = 24;
+  localparam logic [4:0] PREPARED = 5'd25;
 
   // slice_switch is high in the cycle before the switch edge, E0 + 2,052
   localparam logic [10:0] SWITCH_COUNT = 11'(LAST_COLUMN - 1);

@@ -6,7 +6,7 @@ module proj_divide (
   input  logic        in_valid,
   input  logic [63:0] w,
 
-  // X >>> 16 and Y >>> 16 of the sample whose w entered eleven cycles earlier
+  // X >>> 16 and Y >>> 16 of the sample whose w entered twelve cycles earlier
   input  logic [39:0] x,
   input  logic [39:0] y,
 
@@ -17,7 +17,7 @@ module proj_divide (
   output logic [20:0] out_y8
 );
 
-  localparam int STAGES = 15;
+  localparam int STAGES = 16;
 
   // seed T[i] = floor(2^46 / (2^23 + i * 2^17 + 2^16))
   function automatic logic [63:0][22:0] seed_table();
@@ -66,61 +66,66 @@ module proj_divide (
   logic [5:0]        scale_5;
   logic              far_5;
 
-  logic [31:0]       r0_g_low_6;
-  logic [31:0]       r0_g_high_6;
+  logic [2:0][28:0]  r0_g_6;
   logic [22:0]       m_6;
   logic [22:0]       r0_6;
   logic [5:0]        scale_6;
   logic              far_6;
 
-  logic [22:0]       r1_6;
-  logic [22:0]       r1_7;
+  logic [16:0]       r0_g_high_6;
+  logic [16:0]       r0_g_high_7;
   logic [22:0]       m_7;
+  logic [22:0]       r0_7;
   logic [5:0]        scale_7;
   logic              far_7;
 
-  logic [23:0]       m_full_7;
-  logic [31:0]       m_r1_0_8;
-  logic [23:0]       m_r1_1_8;
-  logic [15:0]       m_r1_2_8;
   logic [22:0]       r1_8;
+  logic [22:0]       m_8;
   logic [5:0]        scale_8;
   logic              far_8;
 
-  logic [9:0]        f_8;
-  logic [9:0]        f_9;
+  logic [23:0]       m_full_8;
+  logic [31:0]       m_r1_0_9;
+  logic [23:0]       m_r1_1_9;
+  logic [15:0]       m_r1_2_9;
   logic [22:0]       r1_9;
   logic [5:0]        scale_9;
   logic              far_9;
 
-  logic [27:0]       r1_f_low_10;
-  logic [27:0]       r1_f_high_10;
+  logic [9:0]        f_9;
+  logic [9:0]        f_10;
   logic [22:0]       r1_10;
   logic [5:0]        scale_10;
   logic              far_10;
 
-  logic [22:0]       r2_10;
-  logic [22:0]       r2_11;
+  logic [27:0]       r1_f_low_11;
+  logic [27:0]       r1_f_high_11;
+  logic [22:0]       r1_11;
   logic [5:0]        scale_11;
   logic              far_11;
 
-  logic              x_wide;
-  logic              y_wide;
-  logic [2:0][39:0]  x_part_12;
-  logic [2:0][39:0]  y_part_12;
+  logic [22:0]       r2_11;
+  logic [22:0]       r2_12;
   logic [5:0]        scale_12;
   logic              far_12;
 
-  logic [55:0]       x_sum_13;
-  logic [55:0]       y_sum_13;
+  logic              x_wide;
+  logic              y_wide;
+  logic [2:0][39:0]  x_part_13;
+  logic [2:0][39:0]  y_part_13;
   logic [5:0]        scale_13;
   logic              far_13;
 
+  logic [55:0]       x_sum_14;
+  logic [55:0]       y_sum_14;
+  logic [5:0]        scale_14;
+  logic              far_14;
+
   logic [55:0]       x_shifted;
   logic [55:0]       y_shifted;
-  logic [22:0]       x_half_14;
-  logic [22:0]       y_half_14;
-  logic              far_14;
+  logic [22:0]       x_half_15;
+  logic [22:0]       y_half_15;
+  logic              far_15;
 
   logic [22:0]       x_rounded;
   logic [22:0]       y_rounded;
@@ -192,107 +197,117 @@ module proj_divide (
     far_5 <= far_4;
   end
 
-  // 6: r0 * g in two halves of g
+  // 6: r0 * g in three parts of g, the top one signed
   always_ff @(posedge clk) begin
-    r0_g_low_6 <= r0_5 * g_5[8:0];
-    r0_g_high_6 <= 32'($signed({1'b0, r0_5}) * $signed(g_5[17:9]));
+    r0_g_6[0] <= r0_5 * g_5[5:0];
+    r0_g_6[1] <= r0_5 * g_5[11:6];
+    r0_g_6[2] <= 29'($signed({1'b0, r0_5}) * $signed(g_5[17:12]));
     m_6 <= m_5;
     r0_6 <= r0_5;
     scale_6 <= scale_5;
     far_6 <= far_5;
   end
 
-  // 7: r1 = (r0 * 2^24 + r0 * g) >> 24
-  assign r1_6 = 23'(({1'b0, r0_6, 24'd0} + {16'd0, r0_g_low_6} + {{7{r0_g_high_6[31]}}, r0_g_high_6, 9'd0}) >> 24);
+  // 7: (r0 * g) >>> 24
+  assign r0_g_high_6 = 17'($signed({r0_g_6[2], 12'd0} + {6'd0, r0_g_6[1], 6'd0} + {12'd0, r0_g_6[0]}) >>> 24);
 
   always_ff @(posedge clk) begin
-    r1_7 <= r1_6;
+    r0_g_high_7 <= r0_g_high_6;
     m_7 <= m_6;
+    r0_7 <= r0_6;
     scale_7 <= scale_6;
     far_7 <= far_6;
   end
 
-  // 8: m * r1 by bytes of r1, as far as the low 32 bits need
-  assign m_full_7 = {1'b1, m_7};
-
+  // 8: r1 = (r0 * 2^24 + r0 * g) >> 24
   always_ff @(posedge clk) begin
-    m_r1_0_8 <= 32'(m_full_7 * r1_7[7:0]);
-    m_r1_1_8 <= 24'(m_full_7 * r1_7[15:8]);
-    m_r1_2_8 <= 16'(m_full_7 * r1_7[22:16]);
-    r1_8 <= r1_7;
+    r1_8 <= r0_7 + 23'($signed(r0_g_high_7));
+    m_8 <= m_7;
     scale_8 <= scale_7;
     far_8 <= far_7;
   end
 
-  // 9: e1 = 2^24 + f; 2^46 - m * r1 lies in [0, 2^32) for every m, so its low 32 bits give f
-  assign f_8 = 10'((32'd0 - m_r1_0_8 - {m_r1_1_8, 8'd0} - {m_r1_2_8, 16'd0}) >> 22);
+  // 9: m * r1 by bytes of r1, as far as the low 32 bits need
+  assign m_full_8 = {1'b1, m_8};
 
   always_ff @(posedge clk) begin
-    f_9 <= f_8;
+    m_r1_0_9 <= 32'(m_full_8 * r1_8[7:0]);
+    m_r1_1_9 <= 24'(m_full_8 * r1_8[15:8]);
+    m_r1_2_9 <= 16'(m_full_8 * r1_8[22:16]);
     r1_9 <= r1_8;
     scale_9 <= scale_8;
     far_9 <= far_8;
   end
 
-  // 10: r1 * f in two halves of f
+  // 10: e1 = 2^24 + f; 2^46 - m * r1 lies in [0, 2^32) for every m, so its low 32 bits give f
+  assign f_9 = 10'((32'd0 - m_r1_0_9 - {m_r1_1_9, 8'd0} - {m_r1_2_9, 16'd0}) >> 22);
+
   always_ff @(posedge clk) begin
-    r1_f_low_10 <= r1_9 * f_9[4:0];
-    r1_f_high_10 <= r1_9 * f_9[9:5];
+    f_10 <= f_9;
     r1_10 <= r1_9;
     scale_10 <= scale_9;
     far_10 <= far_9;
   end
 
-  // 11: r2 = (r1 * 2^24 + r1 * f) >> 24
-  assign r2_10 = 23'(({r1_10, 24'd0} + {19'd0, r1_f_low_10} + {14'd0, r1_f_high_10, 5'd0}) >> 24);
-
+  // 11: r1 * f in two halves of f
   always_ff @(posedge clk) begin
-    r2_11 <= r2_10;
+    r1_f_low_11 <= r1_10 * f_10[4:0];
+    r1_f_high_11 <= r1_10 * f_10[9:5];
+    r1_11 <= r1_10;
     scale_11 <= scale_10;
     far_11 <= far_10;
   end
 
-  // 12: Xs * r2 and Ys * r2 by bytes of r2; Xs and Ys must fit 32 bits
+  // 12: r2 = (r1 * 2^24 + r1 * f) >> 24
+  assign r2_11 = 23'(({r1_11, 24'd0} + {19'd0, r1_f_low_11} + {14'd0, r1_f_high_11, 5'd0}) >> 24);
+
+  always_ff @(posedge clk) begin
+    r2_12 <= r2_11;
+    scale_12 <= scale_11;
+    far_12 <= far_11;
+  end
+
+  // 13: Xs * r2 and Ys * r2 by bytes of r2; Xs and Ys must fit 32 bits
   assign x_wide = (x[39:31] != '0) & (x[39:31] != '1);
   assign y_wide = (y[39:31] != '0) & (y[39:31] != '1);
 
   always_ff @(posedge clk) begin
-    x_part_12[0] <= 40'($signed(x[31:0]) * $signed({1'b0, r2_11[7:0]}));
-    x_part_12[1] <= 40'($signed(x[31:0]) * $signed({1'b0, r2_11[15:8]}));
-    x_part_12[2] <= 40'($signed(x[31:0]) * $signed({1'b0, r2_11[22:16]}));
-    y_part_12[0] <= 40'($signed(y[31:0]) * $signed({1'b0, r2_11[7:0]}));
-    y_part_12[1] <= 40'($signed(y[31:0]) * $signed({1'b0, r2_11[15:8]}));
-    y_part_12[2] <= 40'($signed(y[31:0]) * $signed({1'b0, r2_11[22:16]}));
-    scale_12 <= scale_11;
-    far_12 <= far_11 | x_wide | y_wide;
-  end
-
-  // 13: the products
-  always_ff @(posedge clk) begin
-    x_sum_13 <= 56'($signed(x_part_12[0])) + 56'($signed({x_part_12[1], 8'd0})) + {x_part_12[2], 16'd0};
-    y_sum_13 <= 56'($signed(y_part_12[0])) + 56'($signed({y_part_12[1], 8'd0})) + {y_part_12[2], 16'd0};
+    x_part_13[0] <= 40'($signed(x[31:0]) * $signed({1'b0, r2_12[7:0]}));
+    x_part_13[1] <= 40'($signed(x[31:0]) * $signed({1'b0, r2_12[15:8]}));
+    x_part_13[2] <= 40'($signed(x[31:0]) * $signed({1'b0, r2_12[22:16]}));
+    y_part_13[0] <= 40'($signed(y[31:0]) * $signed({1'b0, r2_12[7:0]}));
+    y_part_13[1] <= 40'($signed(y[31:0]) * $signed({1'b0, r2_12[15:8]}));
+    y_part_13[2] <= 40'($signed(y[31:0]) * $signed({1'b0, r2_12[22:16]}));
     scale_13 <= scale_12;
-    far_13 <= far_12;
+    far_13 <= far_12 | x_wide | y_wide;
   end
 
-  // 14: shift by k - 20; the result must fit 23 bits
-  assign x_shifted = $signed(x_sum_13) >>> scale_13;
-  assign y_shifted = $signed(y_sum_13) >>> scale_13;
+  // 14: the products
+  always_ff @(posedge clk) begin
+    x_sum_14 <= 56'($signed(x_part_13[0])) + 56'($signed({x_part_13[1], 8'd0})) + {x_part_13[2], 16'd0};
+    y_sum_14 <= 56'($signed(y_part_13[0])) + 56'($signed({y_part_13[1], 8'd0})) + {y_part_13[2], 16'd0};
+    scale_14 <= scale_13;
+    far_14 <= far_13;
+  end
+
+  // 15: shift by k - 20; the result must fit 23 bits
+  assign x_shifted = $signed(x_sum_14) >>> scale_14;
+  assign y_shifted = $signed(y_sum_14) >>> scale_14;
 
   always_ff @(posedge clk) begin
-    x_half_14 <= x_shifted[22:0];
-    y_half_14 <= y_shifted[22:0];
-    far_14 <= far_13 | ((x_shifted[55:22] != '0) & (x_shifted[55:22] != '1)) | ((y_shifted[55:22] != '0) & (y_shifted[55:22] != '1));
+    x_half_15 <= x_shifted[22:0];
+    y_half_15 <= y_shifted[22:0];
+    far_15 <= far_14 | ((x_shifted[55:22] != '0) & (x_shifted[55:22] != '1)) | ((y_shifted[55:22] != '0) & (y_shifted[55:22] != '1));
   end
 
-  // 15: round to x8 = (Q + 1) >>> 1, which must fit 21 bits
-  assign x_rounded = 23'((24'($signed(x_half_14)) + 24'd1) >> 1);
-  assign y_rounded = 23'((24'($signed(y_half_14)) + 24'd1) >> 1);
+  // 16: round to x8 = (Q + 1) >>> 1, which must fit 21 bits
+  assign x_rounded = 23'((24'($signed(x_half_15)) + 24'd1) >> 1);
+  assign y_rounded = 23'((24'($signed(y_half_15)) + 24'd1) >> 1);
 
   always_ff @(posedge clk) begin
     out_x8 <= x_rounded[20:0];
     out_y8 <= y_rounded[20:0];
-    out_far <= far_14 | ((x_rounded[22:20] != '0) & (x_rounded[22:20] != '1)) | ((y_rounded[22:20] != '0) & (y_rounded[22:20] != '1));
+    out_far <= far_15 | ((x_rounded[22:20] != '0) & (x_rounded[22:20] != '1)) | ((y_rounded[22:20] != '0) & (y_rounded[22:20] != '1));
   end
 
 endmodule
