@@ -312,7 +312,7 @@ completed at E3 or later is after the deadline. The switch of a slice takes
 place at the edge at which the coordinate generator begins the slice's first
 row. That edge is ``SWITCH_OFFSET`` cycles after E0 of the line start that
 answered the previous row. ``SWITCH_OFFSET`` is fixed by the coordinate
-generator and is provisionally 2,052, the first edge after the last
+generator at 2,052, the first edge after the last
 coordinate of a row leaves the generator (E2051). After a core reset, row 0
 begins at the first edge out of reset.
 
@@ -368,8 +368,8 @@ with ``comp_frame_start`` answers row 0, and any other line start answers
 v + 1 (12 bits). The answered row becomes v. The generator prepares the row
 after the answered one, which is row 0 after the last row of a frame
 (``disp_rows`` - 1) and after a core reset. Its first coordinates are held
-``PREPARE_CYCLES`` cycles after the row begins, a constant fixed by the
-coordinate generator and provisionally 32.
+``PREPARE_CYCLES`` cycles after the row begins. The coordinate generator
+fixes this constant at 25 and the switch offset at 2,052 cycles after E0.
 
 A line start whose answered row differs from the prepared row, or that comes
 before the prepared row's first coordinates are held, is a sync error. It is

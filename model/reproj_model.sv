@@ -17,9 +17,9 @@ package reproj_model_pkg;
   localparam int MIN_RESET_CLK_EDGES = 63;
   localparam int MIN_RESET_RING_EDGES = 5;
 
-  // fixed by the RTL; provisional values until the coordinate generator is written
+  // fixed by the coordinate generator
   localparam int SWITCH_OFFSET = 2052;
-  localparam int PREPARE_CYCLES = 32;
+  localparam int PREPARE_CYCLES = 25;
 
   // bounds that decide only what can be predicted, never a value
   localparam int SETUP_MAX_CYCLES = 1500;
