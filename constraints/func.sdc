@@ -60,9 +60,12 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out]
 
 # scan ports
 # The chains carry no data in functional mode, and shift.sdc times these
-# ports, so their paths to and from the chain ends are cut here.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# ports, so their paths to and from the chain ends are cut here once the
+# scan flops are in.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
 
 source constraints/resets.tcl
 source constraints/crossings.tcl
