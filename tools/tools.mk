@@ -51,43 +51,41 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.stamp $(TECH_BUILD)/prepared
 	cat $(BUILD)/reports/unit_cells.txt
 
 # Equivalence runs in the real folder (eqcheck refuses a path through the
-# build link) with its inputs one folder below.
-EQ_LIBERTY = $(realpath $(sort $(wildcard $(TECH_BUILD)/lib/ss/*.lib)))
-EQ_REFERENCE = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBERTY))
+# build link) with its inputs one folder below. Where the reference holds an
+# x (findings.txt), any value of it is allowed in the netlist.
+EQ_LIBERTY = $(realpath $(sort $(wildcard $(TECH_BUILD)/lib/ss/*.lib)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib)
+EQ_UNKNOWNS := ^(x|undriven|full_case|parallel_case)
+
+# $(1) folder, $(2) command that copies the netlist, $(3) words for the
+# reference, $(4) sed words for the job
+define equiv_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBERTY)) $(3) \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+	$(2)
+	cp -r $(BUILD)/synth_stages $(1)/in/stages
+	golden_x=$$(grep -qE '$(EQ_UNKNOWNS) ' $(1)/in/findings.txt && echo dont_care || echo free); \
+	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBERTY),'$(lib)',)|" -e 's|,\]|]|' \
+	  -e "s|@GOLDEN_X@|$$golden_x|" $(4) tools/equiv_job.yaml > $(1)/job.yaml
+	cd $(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+	  || { tail -20 eqcheck.out; exit 1; }
+	grep Verdict $(1)/eqcheck.out
+	touch $(1)/passed
+endef
 
 equiv-synth: $(BUILD)/equiv_synth/passed
 
 $(BUILD)/equiv_synth/passed: $(BUILD)/synth.v
-	rm -rf $(BUILD)/equiv_synth
-	mkdir -p $(BUILD)/equiv_synth/in
-	$(EQ_REFERENCE) --findings $(BUILD)/equiv_synth/in/findings.txt \
-	  -o $(BUILD)/equiv_synth/in/ref.v $(RTL_FILES)
-	cp $(BUILD)/synth.v $(BUILD)/equiv_synth/in/netlist.v
-	cp -r $(BUILD)/synth_stages $(BUILD)/equiv_synth/in/stages
-	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBERTY),'$(lib)',)|" \
-	  -e 's|,\]|]|' -e '/@PLACED@/d' tools/equiv_job.yaml > $(BUILD)/equiv_synth/job.yaml
-	cd $(realpath $(BUILD))/equiv_synth && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
-	  || { tail -20 eqcheck.out; exit 1; }
-	tail -5 $(BUILD)/equiv_synth/eqcheck.out
-	touch $@
+	$(call equiv_job,$(BUILD)/equiv_synth,cp $< $(BUILD)/equiv_synth/in/netlist.v,,-e '/@PLACED@/d')
 
 # The placed netlist has scan: scan_en is held at 0, and the scan outputs
 # leave both designs.
 equiv-placed: $(BUILD)/equiv_placed/passed
 
 $(BUILD)/equiv_placed/passed: $(BUILD)/placed.v $(BUILD)/synth.v
-	rm -rf $(BUILD)/equiv_placed
-	mkdir -p $(BUILD)/equiv_placed/in
-	$(EQ_REFERENCE) --remove-port scan_out --findings $(BUILD)/equiv_placed/in/findings.txt \
-	  -o $(BUILD)/equiv_placed/in/ref.v $(RTL_FILES)
-	tclsh tools/drop_ports.tcl $(BUILD)/placed.v $(BUILD)/equiv_placed/in/netlist.v scan_out
-	cp -r $(BUILD)/synth_stages $(BUILD)/equiv_placed/in/stages
-	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBERTY),'$(lib)',)|" \
-	  -e 's|,\]|]|' -e 's|^@PLACED@ ||' tools/equiv_job.yaml > $(BUILD)/equiv_placed/job.yaml
-	cd $(realpath $(BUILD))/equiv_placed && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
-	  || { tail -20 eqcheck.out; exit 1; }
-	tail -5 $(BUILD)/equiv_placed/eqcheck.out
-	touch $@
+	$(call equiv_job,$(BUILD)/equiv_placed,tclsh tools/drop_ports.tcl $< $(BUILD)/equiv_placed/in/netlist.v scan_out,--remove-port scan_out,-e 's|^@PLACED@ ||')
 
 # constraints and taps of the synthesized netlist, before a placement exists
 early-synth: $(BUILD)/synth.v
