@@ -96,6 +96,16 @@ module reproj_tb;
     return random_state[47:16];
   endfunction
 
+  // idle data has its own generator, so the order of driver processes never moves a run's plan
+  logic [63:0] noise_state;
+
+  function automatic int unsigned noise_word();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state[47:16];
+  endfunction
+
   function automatic int random_range(int low, int high);
     return low + int'(random_word() % unsigned'(high - low + 1));
   endfunction
@@ -112,6 +122,7 @@ module reproj_tb;
   initial begin
     clk = 1'b0;
     clk_toggle_ns = 0.0;
+    wait (half_period_ns > 0.0);
     forever begin
       #(half_period_ns);
       clk = ~clk;
@@ -122,6 +133,7 @@ module reproj_tb;
   initial begin
     ring_clk = 1'b0;
     ring_toggle_ns = 0.0;
+    wait (ring_phase_ns > 0.0);
     #(ring_phase_ns);
     forever begin
       #5.0;
@@ -194,6 +206,7 @@ module reproj_tb;
       period_ns = 0.943;
     half_period_ns = period_ns / 2.0;
     random_state = 64'h2545_f491_4f6c_dd1d ^ (64'(unsigned'(seed)) * 64'h9e37_79b9_7f4a_7c15);
+    noise_state = random_state ^ 64'h5bd1_e995_1234_5678;
     void'(random_word());
     ring_phase_ns = 0.1 + real'(random_word() % 4900) / 1000.0;
 
@@ -223,8 +236,8 @@ module reproj_tb;
     ring_release_cycle = 0;
     last_row_ring_cycle = 0;
 
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'bx;
+    ring_rst_n = 1'bx;
     isp_valid = 1'b0;
     isp_row_start = 1'b0;
     isp_frame_start = 1'b0;
@@ -243,6 +256,11 @@ module reproj_tb;
     scan_in = '0;
 
     model = new(20);
+
+    // both resets fall after time zero, so every process sees the edge
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
   end
 
   // model and output checks at every clk edge, with the values held before it
@@ -301,7 +319,7 @@ module reproj_tb;
     while (expected_rows.size() > 0) begin
       row = expected_rows[0];
       first = row.line_cycle + LINE_LATENCY + 1;
-      if (cycle < first + COLUMNS)
+      if (cycle < first + COLUMNS && (expected_drop_edge[0] == 0 || cycle < expected_drop_edge[0]))
         break;
       finish_row(row, expected_drop_edge[0] != 0);
       void'(expected_rows.pop_front());
@@ -316,6 +334,9 @@ module reproj_tb;
       end
     end
 
+    // the output register holds its start-up value until the first clk edge
+    if (cycle == 1 && !expected_valid)
+      return;
     if (comp_pixel_valid !== expected_valid) begin
       if (expected_valid)
         report($sformatf("comp_pixel_valid is %b, expected pixel %0d of display row %0d (line start at edge %0d)",
@@ -366,7 +387,7 @@ module reproj_tb;
     isp_valid = 1'b0;
     isp_row_start = 1'b0;
     isp_frame_start = 1'b0;
-    isp_pixel = 36'(random_word());
+    isp_pixel = 36'(noise_word());
     if (!camera_active && camera_plan.size() > 0 && camera_plan[0].edge_at <= cycle + 1) begin
       camera_now = camera_plan.pop_front();
       camera_active = 1'b1;
@@ -414,7 +435,7 @@ module reproj_tb;
     if (!pose_presenting && pose_plan.size() > 0 && pose_plan[0].edge_at <= cycle + 1)
       pose_presenting = 1'b1;
     pose_valid = pose_presenting;
-    pose_data = pose_presenting ? pose_plan[0].data : 32'(random_word());
+    pose_data = pose_presenting ? pose_plan[0].data : 32'(noise_word());
     pose_last = pose_presenting ? pose_plan[0].last : 1'b0;
   end
 
@@ -1158,6 +1179,7 @@ module reproj_tb;
     int display_row;
     int choice;
     int frames;
+    longint reset_at;
 
     cam_rows = random_range(16, 28);
     disp_rows = random_range(16, 34);
@@ -1207,16 +1229,35 @@ module reproj_tb;
     end
     pose_plan.sort() with (item.edge_at);
 
-    // one reset of each domain at a random time
+    // One reset of a random domain. rst_n comes at any time, with a line start and a
+    // pose soon after the release. A reset that reaches the core's configuration comes
+    // after a row has left, and the display pauses until the ring is written again,
+    // because rows that overlap a reset of the configuration are undefined.
     frames = random_range(0, 2);
-    wait_edge(cycle + 64 + longint'(random_range(12, 30)) * LINE_GAP + random_range(0, LINE_GAP));
-    @(negedge clk);
+    reset_at = cycle + 64 + longint'(random_range(12, 30)) * LINE_GAP;
+    foreach (line_plan[i])
+      if (line_plan[i].edge_at >= reset_at) begin
+        reset_at = line_plan[i].edge_at + (frames == 0 ? random_range(0, 4000) : 2100 + random_range(0, 1800));
+        break;
+      end
+    wait_edge(reset_at);
     #(period_ns * 0.25);
+    $display("random: %s at clk edge %0d", frames == 0 ? "rst_n" : (frames == 1 ? "ring_rst_n" : "both resets"), cycle);
+    if (frames != 0)
+      while (line_plan.size() > 0 && line_plan[0].edge_at < cycle + 9000)
+        void'(line_plan.pop_front());
     case (frames)
       0: core_reset(60.0 + real'(random_range(0, 30)));
       1: ring_reset(60.0 + real'(random_range(0, 30)));
       default: both_reset(60.0, real'(random_range(0, 20)));
     endcase
+
+    if (frames == 0) begin
+      line_plan.push_back('{cycle + random_range(2, 40), random_range(0, 1) == 1, 1});
+      line_plan.sort() with (item.edge_at);
+    end
+    plan_pose(cycle + random_range(1, 8), shift_pose(random_range(-8, 8), random_range(-8, 0)), 11);
+    pose_plan.sort() with (item.edge_at);
     if (frames != 0)
       configure(setting);
 
