@@ -59,7 +59,11 @@ set_dont_touch [get_cells -quiet {*.u_icg *rst_sync.u_first *rst_sync.u_second}]
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize -stages $stages
+# Synthesis takes 5% more late derate than layout and sign-off, which leaves
+# the placement room that the stage margins ask for.
+set_timing_derate -late 1.10
+
+synthesize -effort high -stages $stages
 
 write_netlist -flat -paths $netlist
 
