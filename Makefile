@@ -26,7 +26,7 @@ early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early
 
 check-floorplan: $(BUILD)/placed.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)
+	python3 scripts/check_floorplan.py $(BUILD)
 
 ci: mutants place equiv-placed early check-floorplan
 
