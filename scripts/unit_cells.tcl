@@ -1,7 +1,8 @@
 # usage: tclsh scripts/unit_cells.tcl NETLIST [SLVT_LIMIT_PERCENT]
 # Counts the standard cells of a flat netlist by unit (the top's instance that
 # begins a cell's name) and by threshold flavour, and fails where the SLVT
-# share of all cells is over the limit.
+# share of all cells is over the limit. Taps, fillers and decaps are counted
+# apart, with the macros.
 
 lassign $argv netlist limit
 if {$netlist eq ""} {
@@ -22,6 +23,10 @@ foreach {match master name} [regexp -all -inline -line {^\s*([A-Za-z]\w*)\s+(\\\
   set unit top
   if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> prefix]} {
     set unit $prefix
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    dict incr macros "physical cells"
+    continue
   }
   if {![regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
     dict incr macros $master
