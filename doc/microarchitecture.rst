@@ -21,9 +21,10 @@ pin in place of the synchronizer output.
    * - ``u_core_rst_sync``
      - ``clk``
      - ``rst_n``
-     - ``core_rst_n_sync``: blocks the core ports (``pose_ready`` at once,
-       ISP intake and line starts at the next edge, ``comp_pixel_valid``
-       through the D input of its output register)
+     - ``port_block``, its inverse, blocks the core ports: ``pose_ready`` at
+       once through one AND gate, and the ``isp_valid`` and
+       ``comp_line_start`` port registers and the ``comp_pixel_valid``
+       output register through their D inputs
    * - ``u_cfg_rst_sync``
      - ``clk``
      - ``ring_rst_n``
@@ -43,6 +44,9 @@ synchronous resets or clock-gate enables (``core_reset``, ``cfg_reset``,
 ``ring_reset``, ``ring_core_reset``, all active high). The assertion of a
 pin then reaches control logic only on a clock edge, two cycles after the
 port is blocked, so no register sees a reset edge inside its setup window.
+``port_block`` acts only in the D inputs of port and output registers and in
+``pose_ready``. It never reaches a clock-gate enable, a control register or
+``row_active``, and the acceptances inside the core are formed without it.
 
 Control and valid registers take the synchronous reset. Datapath registers
 take none. Every ``clock_gate`` enable is ORed with its domain's reset, so

@@ -161,11 +161,19 @@ complete pose is counted in ``discarded_pose_words``, so a misplaced
 Words after a core reset are discarded up to and including the first
 ``pose_last``.
 
-``pose_ready`` is a register gated by ``port_block``. It falls at the edge
-that completes a waiting pose and rises at the switch edge that ends the
-wait, so the sender sees it low from the edge after the last word up to and
-including the switch edge. No word is accepted while a pose waits, and the
-input buffer keeps it in place.
+``pose_ready`` is the register ``ready`` ANDed with the inverse of
+``port_block``, so it falls as soon as ``rst_n`` is asserted. ``ready`` falls
+at the edge that completes a waiting pose and rises at the switch edge that
+ends the wait, so the sender sees ``pose_ready`` low from the edge after the
+last word up to and including the switch edge. No word is accepted while a
+pose waits, and the input buffer keeps it in place.
+
+The framing, the pose buffer gate and the sequencer take the acceptance as
+``pose_valid`` and ``ready``, without ``port_block``, so the asynchronous
+assertion of ``rst_n`` reaches no clock-gate enable or control register. The
+two differ only at the two edges before ``core_reset`` is asserted, and
+``core_reset`` then clears all the state that those edges changed. A counter
+that they step is cleared before a status snapshot can take it.
 
 Sequencer
 ~~~~~~~~~
@@ -345,7 +353,8 @@ Ports
    * - ``port_block``
      - in
      - 1
-     - immediate reset from the synchronizer, holds ``pose_ready`` low
+     - immediate reset from the synchronizer, holds ``pose_ready`` low and
+       reaches nothing else
    * - ``pose_valid``, ``pose_last``
      - in
      - 1

@@ -13,11 +13,15 @@ Camera ingest
 -------------
 
 ``isp_valid``, ``isp_row_start``, ``isp_frame_start`` and ``isp_pixel`` are
-sampled by port registers that have no reset and no clock gate. A sample is
-processed in the cycle after the edge that took it, so the port is blocked by
-``port_block`` and by ``core_reset`` delayed by one flop. The sample taken at
-R4 is therefore ignored and the one taken at R5 is the first accepted, as
-Interface, Resets at the ports requires. Before the first accepted
+sampled by port registers that have no reset and no clock gate. The D input
+of the ``isp_valid`` register is cleared by ``port_block``, so a sample taken
+at an edge that finds ``rst_n`` low is never seen. A sample is processed in
+the cycle after the edge that took it, and there ``core_reset`` delayed by
+one flop blocks it as well. The sample taken at R4 is therefore ignored and
+the one taken at R5 is the first accepted, as Interface, Resets at the ports
+requires. ``port_block`` reaches nothing else in the ingest, so the
+asynchronous assertion of ``rst_n`` never meets a clock-gate enable or a
+control register. Before the first accepted
 ``isp_frame_start`` after a core reset, every sample is ignored.
 
 An accepted sample with ``isp_frame_start`` or ``isp_row_start`` begins a row.
@@ -260,8 +264,10 @@ Compositor port
 ---------------
 
 ``comp_line_start`` and ``comp_frame_start`` are sampled at E0 by port
-registers. As on the camera side, the port is blocked by ``port_block`` and
-by ``core_reset`` delayed by one flop. ``since_line`` counts the cycles since
+registers. As on the camera side, ``port_block`` clears the D input of the
+``comp_line_start`` register, and ``core_reset`` delayed by one flop blocks
+the acceptance in the cycle after E0. ``row_active`` and the acceptance
+therefore never see ``port_block``. ``since_line`` counts the cycles since
 the last accepted line start and rests at 4,096, its value after a core
 reset. A line start is accepted if the count stands at 4,096 and ignored
 otherwise, and the ignored ones are counted in ``ignored_line_starts``. A row is sent
@@ -291,10 +297,11 @@ row.
      - ``row_active`` lowered
 
 ``row_active`` is high from the cycle after E0 of an accepted line start, by
-the acceptance itself, until E2064, the edge that samples the last pixel. The 36 output registers drive ``comp_pixel`` with no logic after
-them. ``comp_pixel_valid`` alone passes a gate with ``port_block``, so that it
-falls as soon as ``rst_n`` is asserted. ``comp_pixel`` holds its last value
-while ``comp_pixel_valid`` is low.
+the acceptance itself, until E2064, the edge that samples the last pixel.
+The 37 output registers drive ``comp_pixel_valid`` and ``comp_pixel`` with no
+logic after them. ``port_block`` clears the D input of the valid register, so
+``comp_pixel_valid`` is low from the first edge after ``rst_n`` is asserted.
+``comp_pixel`` holds its last value while ``comp_pixel_valid`` is low.
 
 Clock gates and counters
 ------------------------

@@ -33,7 +33,6 @@ module comp_port (
   logic        line_in;
   logic        frame_in;
   logic        reset_last;
-  logic        blocked;
   logic        accept;
   logic        ignore;
   logic [12:0] since_line;
@@ -48,8 +47,10 @@ module comp_port (
   logic        valid_out;
 
   // port registers, E0
+  // port_block acts only on the D inputs of the port and output registers, so
+  // row_active, which opens the configuration copy's gate, never sees it.
   always_ff @(posedge clk) begin
-    line_in <= comp_line_start;
+    line_in <= comp_line_start && !port_block;
     frame_in <= comp_frame_start;
   end
 
@@ -61,9 +62,8 @@ module comp_port (
 
   // A row lasts 2,064 cycles, so the 4,096-cycle spacing also turns away
   // every line start during a row.
-  assign blocked = port_block || reset_last;
-  assign accept = line_in && !blocked && since_line == LINE_GAP;
-  assign ignore = line_in && !blocked && since_line != LINE_GAP;
+  assign accept = line_in && !reset_last && since_line == LINE_GAP;
+  assign ignore = line_in && !reset_last && since_line != LINE_GAP;
   assign row_active = accept || sending;
 
   // cycles since the accepted line start, held at the spacing

@@ -78,8 +78,10 @@ module isp_ingest #(
   logic [2:0]  lane_clk;
 
   // port registers
+  // port_block acts only here, so the asynchronous assertion of rst_n never
+  // reaches a clock-gate enable or a control register of the ingest.
   always_ff @(posedge clk) begin
-    valid_in <= isp_valid;
+    valid_in <= isp_valid && !port_block;
     row_start_in <= isp_row_start;
     frame_start_in <= isp_frame_start;
     pixel_in <= isp_pixel;
@@ -92,7 +94,7 @@ module isp_ingest #(
   end
 
   // acceptance
-  assign accepted = valid_in && !port_block && !reset_last && (frame_seen || frame_start_in);
+  assign accepted = valid_in && !reset_last && (frame_seen || frame_start_in);
   assign row_begin = accepted && (row_start_in || frame_start_in);
   assign frame_begin = accepted && frame_start_in;
   assign row_short = frame_seen && !column[11];

@@ -216,8 +216,12 @@ module slice_setup (
   logic                    active_clk;
 
   // port registers
+  // pose_ready falls with port_block at once, but the core's own acceptance
+  // leaves port_block out, so no gate enable or control register sees its
+  // asynchronous edge. The two differ only in the two cycles before
+  // core_reset, which clears all that those cycles touched.
   assign pose_ready = ready & ~port_block;
-  assign accept = pose_valid & pose_ready;
+  assign accept = pose_valid & ready;
 
   always_ff @(posedge clk) begin
     word <= pose_data;
