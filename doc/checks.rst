@@ -1,0 +1,277 @@
+Project checks
+==============
+
+The sign-off command judges the function, timing, layout and decks of
+``reproj``. It does not trace scan chains, count threshold flavours, read the
+technology set-up's cell lists, compare the stages of the layout flow with
+each other or run the four-state reset testbench. The project's own checks
+cover these targets of the specification. ``make own-checks`` runs every one
+of them and fails if any fails, and ``make check-cases`` runs each once on a
+bad input, which it must fail. Outputs are written under ``build/checks``.
+
+Each check reads the final layout and netlist (``final.v``, ``final.def`` and
+``final.odb`` of the build folder). Until the layout flow writes them, the
+checks that can run on a placed design read ``placed.v``, ``placed.def`` and
+``7_placed.odb`` instead, and say which file they read. A missing or empty
+input, a file section that is not found and a line that cannot be parsed all
+end the check with a failure, never with a pass or a zero count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - checks
+     - limit
+   * - ``check-scan``
+     - ``check_scan.py``
+     - shift through every chain in the simulator
+     - exact chain length and polarity, only synchronizer flops off the chains
+   * - ``check-slvt``
+     - ``check_slvt.py``
+     - SLVT share of the cells in the netlist
+     - 32% (Specification, Clocks, test and power)
+   * - ``check-dont-use``
+     - ``check_dont_use.py``
+     - barred cells in the netlist
+     - none outside the place that the barred cell list allows
+   * - ``check-clock-cells``
+     - ``check_clock_cells.tcl``
+     - cells on the ``clk`` and ``ring_clk`` networks
+     - only the cells of the clock cell list
+   * - ``check-outline``
+     - ``check_outline.py``
+     - outline, core and utilization of the final layout
+     - outline of the floorplan, aspect 1.3 within 0.05 (Specification, Floorplan)
+   * - ``check-margins``
+     - ``check_margins.tcl``, ``check_margins.py``
+     - slack lost from each stage to sign-off
+     - 100, 65 and 25 ps (Specification, Timing budgets)
+   * - ``check-rc``
+     - ``check_rc.tcl``, ``check_rc.py``
+     - pre-route wire RC against extraction
+     - 10% median capacitance error, 4% of the period in slack
+   * - ``check-xprop``
+     - make rule only
+     - ``xcheck_tb`` in the four-state simulator
+     - no unknown control output after reset (Verification, Four-state check)
+
+Scan shift
+----------
+
+``check_scan.py`` follows each chain from ``scan_in[i]`` through the ``SI``
+pin of each scan flop and through buffers and inverters to ``scan_out[i]``.
+It fails where a chain breaks, forks, reaches a flop twice or ends at another
+port. The chain length is the number of flops found, and the polarity is
+worked out from the Liberty functions. Every ``SDFH`` stage has only ``QN``,
+so each flop inverts, and each inverter between stages inverts again. The
+clock of every flop is traced back to its port through buffers, inverters
+and clock gates, and chains 0 to 6 must be on ``clk`` and chain 7 on
+``ring_clk`` (Specification, Clocks, test and power).
+
+The script then writes a model of every cell that the netlist uses from the
+functions, flip-flop and clock gate groups of the TT Liberty copies into
+``build/checks/scan/cells.v``. The kit ships Verilog models of its RVT cells
+only, and the netlist also holds LVT and SLVT cells. The macros take the
+testbench's own models. A generated testbench holds ``scan_en``,
+``test_mode`` and both reset pins high and shifts a pattern 96 bits longer
+than its chain into each ``scan_in``. The pattern starts with eight
+alternating bits and a walking one and continues at random. The ``clk``
+chains shift first with ``ring_clk`` stopped, then the ring chain with
+``clk`` stopped, so a flop on the wrong clock breaks its chain. After edge
+*k*, ``scan_out[i]`` must equal bit *k* - *L* of its pattern, inverted where
+the chain inverts, for every *k* from the chain length *L* on. A chain one
+flop longer or shorter therefore fails on about half of the bits. The chains
+that are not clocked must hold their outputs.
+
+Every flop that no chain reaches is listed. Only ``DFFASRHQNx1`` flops, the
+reset synchronizers, may be among them (Specification, Resets).
+
+Threshold flavours
+------------------
+
+``check_slvt.py`` counts the instances of the netlist by the suffix of their
+cell name (``_L``, ``_R``, ``_SL``). Tap, fill and decap cells have no logic
+function and are counted apart. The share is judged over the logic cells
+alone, which is the larger of the two figures, and both are printed. Macros
+are counted apart, and any other cell fails the check.
+
+Barred cells
+------------
+
+``check_dont_use.py`` reads the barred cell list of the technology set-up in
+place and matches every instance of the netlist against each pattern. A
+pattern whose place is ``-`` bars the cell everywhere, ``scan`` allows it
+after the scan swap, which every layout netlist has passed, and an instance
+pattern allows it only in instances of that name. An instance must be
+allowed by every pattern that matches its cell.
+
+Clock cells
+-----------
+
+``check_clock_cells.tcl`` runs in the layout tool on the final database. It
+walks each clock from its port through every net that it reaches. A cell of
+the clock cell list passes the clock on from its clock input (``A`` of a
+buffer or an inverter, ``CLK`` of the clock gate). A macro pin or the clock
+pin of a register, as Liberty tells registers from clock gates, ends the
+walk. Any other cell, and a listed cell reached at another pin, is a
+failure, and the walk goes on through that cell's outputs so that all of
+its fanout is seen.
+
+Outline
+-------
+
+``check_floorplan.py`` holds the placed design to the floorplan, including
+the utilization at global placement against the 52% that sized the core.
+``check_outline.py`` adds what happens after it. The die of the final layout
+must equal that of the floorplan, and the core, taken from the rows, must lie
+one die margin inside it. The core aspect must be within 0.05 of 1.3, and
+once the core size is frozen in the flow settings the core must have that
+size within 0.3 um. The utilization of the final layout (cell and macro area
+over the core area, with and without taps, fill and decap left out) is
+printed for the record. The specification sets utilization only at the
+first placement, so no bound is placed on the final figure.
+
+Stage margins
+-------------
+
+``check_margins.tcl`` times one stage database in ``func`` at the slow corner
+and writes the setup slack of every endpoint. Placement is timed with ideal
+clocks and placement estimates, the database after the tree with propagated
+clocks and the same estimates, and the routed database with its own
+extraction by the kit's rules. ``check_margins.py`` takes the 1,000 worst
+endpoints of sign-off's setup timing in ``func`` at SS (the ``slack`` rows of
+``timing/func/SS/sta.tsv`` in the sign-off output folder). For each stage the
+loss of an endpoint is its stage slack minus its sign-off slack. The largest
+loss must not exceed the stage margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - margin (ps)
+   * - placement
+     - ``7_placed.odb``
+     - 100
+   * - after the clock tree
+     - ``8_cts.odb``
+     - 65
+   * - after routing
+     - ``final.odb``
+     - 25
+
+Endpoints that the stage does not time are left out of the comparison. The
+check fails if fewer than 900 of the 1,000 are matched, because the flow
+leaves some gated registers untimed where sign-off times them.
+
+Layer RC
+--------
+
+``check_rc.tcl`` loads the final database with the flow's wire RC and writes
+the placement estimate of every net as SPEF, with the slack of every
+endpoint. It then reads sign-off's extracted SPEF of the SS corner, or
+extracts the layout with the kit's rules where no sign-off run has left one,
+and writes the slacks again. The routed length of each net is read from its
+wires. ``check_rc.py`` compares the two capacitances of each net longer than
+20 um. The error of a net is the estimate minus the extraction, over the
+extraction, and the median error must lie within 10%. The median of the
+absolute errors is printed as well. On the 1,000 worst endpoints after
+extraction, the two slacks must agree within 4% of the ``clk`` period
+(37.7 ps).
+
+Four-state reset check
+----------------------
+
+``check-xprop`` runs ``xcheck_tb`` on the RTL of the design description with
+the testbench's models of the kit cells that the RTL instantiates. It fails
+if the simulator reports an error or if the log has no ``XCHECK PASS`` line.
+The simulator command stands in ``tools/``.
+
+Results
+-------
+
+On the placed design of the present netlist (``placed.v``, ``placed.def``,
+``7_placed.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - scan
+     - pass
+     - chains of 918, 919, 919, 918, 919, 919, 919 flops on ``clk`` and 1,344
+       on ``ring_clk``, chains 1, 2, 4, 5 and 6 inverting; 7,775 of 7,783 flops
+       on chains, the 8 synchronizer flops off them
+   * - SLVT
+     - pass
+     - 720 of 42,124 logic cells (1.71%), 1.11% with the 22,939 taps
+   * - barred cells
+     - pass
+     - 7,775 scan flops, 21 clock gates in ``u_icg``, 8 synchronizer flops
+   * - clock cells
+     - pass
+     - ``clk`` 6,457 clock pins behind 17 clock gates, ``ring_clk`` 1,348 behind 4
+   * - outline
+     - pass
+     - core 337.2 x 438.2 um, aspect 1.299, utilization 52.2% (52.7% with taps)
+   * - margins
+     - fail
+     - placement slack list written (worst 115 ps), no tree database, no
+       routed database and no sign-off timing yet
+   * - RC
+     - fail
+     - no routed database yet
+   * - four-state reset
+     - pass
+     - 510 samples, none unknown
+
+Failure cases
+-------------
+
+``make check-cases`` runs each check on a bad input, made from the files in
+``tests/cases`` or by the script there, and fails if any check passes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - reported
+   * - scan
+     - ``placed.v`` with the ``SE`` pin of one scan flop tied low
+       (``scan_enable_cut.py``)
+     - chain 3 shifted 1,014 bits through 918 flops, 51 wrong
+   * - SLVT
+     - ``slvt.v``, two SLVT cells among five
+     - SLVT share 40.00% is over 32%
+   * - barred cells
+     - ``dont_use.v``, a ``FAx1`` and a clock gate outside ``u_icg``
+     - both instances, with the pattern that bars each
+   * - clock cells
+     - ``7_placed.odb`` with one clock gate resized to ``ICGx3``
+       (``clock_cell_resized.tcl``)
+     - the resized gate is not a listed clock cell
+   * - outline
+     - ``outline.def``, a square die
+     - die differs from the floorplan's, core aspect 0.997
+   * - margins
+     - ``margins/``, one endpoint losing 79 ps after the tree
+     - 1 of 4 endpoints loses more than the 65 ps margin
+   * - RC
+     - ``rc/``, estimates 30% under extraction
+     - median capacitance error -30.0%, one endpoint 59 ps apart
+   * - four-state reset
+     - a synchronizer model whose set and clear are not connected
+       (``xprop/``)
+     - ``pose_ready`` and ``comp_pixel_valid`` unknown after reset
+
+Limits of the checks
+--------------------
+
+The scan check shifts only. Capture and the shift timing are left to
+sign-off's ``shift`` mode. The margin and RC checks cannot run until the
+layout flow writes the tree and final databases and a whole sign-off run has
+left its timing and SPEF. Until then they fail.

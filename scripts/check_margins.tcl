@@ -1,0 +1,54 @@
+# usage: CHECK_LAYOUT=X.odb CHECK_STAGE=placement|tree|route CHECK_OUTPUT=FILE PNR scripts/check_margins.tcl
+# Writes the setup slack of every endpoint in func at the slow corner, in ps,
+# worst first, as the flow sees it at that stage.
+
+set layout $::env(CHECK_LAYOUT)
+set stage $::env(CHECK_STAGE)
+set output $::env(CHECK_OUTPUT)
+if {![file readable $layout] || [file size $layout] == 0} {
+  puts "FAIL missing or unreadable input $layout"
+  exit 1
+}
+if {$stage ni {placement tree route}} {
+  puts "FAIL unknown stage $stage"
+  exit 1
+}
+set tech_dir [file join [file dirname [info script]] .. flow tech]
+
+read_db $layout
+source $tech_dir/liberty.tcl
+source $tech_dir/settings.tcl
+set ::clock_tree_built [expr {$stage ne "placement"}]
+read_sdc constraints/func.sdc
+
+# the parasitics that the flow works with at that stage
+if {$stage eq "route"} {
+  if {[info exists ::env(PLATFORM_DIR)]} {
+    set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  } else {
+    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  }
+  extract_parasitics -ext_model_file $rules
+  write_spef $output.spef
+  read_spef $output.spef
+} else {
+  estimate_parasitics -placement
+}
+
+set ends [sta::find_timing_paths -path_delay max -group_path_count 10000000 -corner slow]
+set rows {}
+foreach end $ends {
+  lappend rows [list [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]]
+}
+set channel [open $output.part w]
+puts $channel "# stage $stage, mode func, corner slow, setup slack in ps"
+foreach row [lsort -real -index 0 $rows] {
+  puts $channel [format "%.3f %s" {*}$row]
+}
+close $channel
+if {[llength $ends] == 0} {
+  puts "FAIL no timed endpoint in $layout"
+  exit 1
+}
+file rename -force $output.part $output
+puts "[llength $ends] endpoints written to $output"

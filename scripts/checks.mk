@@ -1,0 +1,98 @@
+# The checks read the final layout and netlist, or the placed ones until the
+# final exist.
+
+CHECK_BUILD := build/checks
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+CHECK_NETLIST = $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/placed.v)
+CHECK_DEF = $(firstword $(wildcard $(BUILD)/final.def) $(BUILD)/placed.def)
+CHECK_ODB = $(firstword $(wildcard $(BUILD)/final.odb) $(BUILD)/7_placed.odb)
+CLOCK_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"]))')
+
+# stage, margin in ps, database
+MARGIN_STAGES := placement:100:$(BUILD)/7_placed.odb tree:65:$(BUILD)/8_cts.odb route:25:$(BUILD)/final.odb
+
+OWN_CHECKS := check-scan check-slvt check-dont-use check-clock-cells check-outline check-margins check-rc check-xprop
+
+.PHONY: own-checks $(OWN_CHECKS) check-cases
+
+include tools/checks.mk
+
+# every check runs, and the target fails if any did
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+check-scan: $(TECH_BUILD)/prepared
+	@mkdir -p $(CHECK_BUILD)/scan
+	$(PYTHON) scripts/check_scan.py $(CHECK_NETLIST) $(TECH_BUILD)/lib/tt $(CHECK_BUILD)/scan \
+	  $(SCAN_MACRO_MODELS) -- $(SCAN_SIM)
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(CHECK_NETLIST) $(SLVT_LIMIT)
+
+check-dont-use:
+	$(PYTHON) scripts/check_dont_use.py $(CHECK_NETLIST)
+
+check-clock-cells: $(TECH_BUILD)/prepared
+	@mkdir -p $(CHECK_BUILD)
+	CHECK_LAYOUT=$(CHECK_ODB) $(PNR) scripts/check_clock_cells.tcl > $(CHECK_BUILD)/clock_cells.log 2>&1 \
+	  || { grep -v '^\[' $(CHECK_BUILD)/clock_cells.log | tail -30; exit 1; }
+	@grep -v '^\[' $(CHECK_BUILD)/clock_cells.log | grep -v 'generated-by'
+
+check-outline:
+	$(PYTHON) scripts/check_outline.py $(BUILD)/1_floorplan.def $(CHECK_DEF)
+
+# Each stage's slack list is written afresh, so a stale list never stands in
+# for a database that is missing.
+check-margins: $(TECH_BUILD)/prepared
+	@mkdir -p $(CHECK_BUILD)/margins
+	@for entry in $(MARGIN_STAGES); do \
+	  IFS=: read -r stage margin layout <<< "$$entry"; \
+	  rm -f $(CHECK_BUILD)/margins/$$stage.txt; \
+	  echo "slack list of $$stage from $$layout"; \
+	  CHECK_LAYOUT=$$layout CHECK_STAGE=$$stage CHECK_OUTPUT=$(CHECK_BUILD)/margins/$$stage.txt \
+	    $(PNR) scripts/check_margins.tcl > $(CHECK_BUILD)/margins/$$stage.log 2>&1 \
+	    || grep '^FAIL' $(CHECK_BUILD)/margins/$$stage.log || true; \
+	done
+	$(PYTHON) scripts/check_margins.py $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
+	  $(foreach entry,$(MARGIN_STAGES),$(word 1,$(subst :, ,$(entry))):$(word 2,$(subst :, ,$(entry))):$(CHECK_BUILD)/margins/$(word 1,$(subst :, ,$(entry))).txt)
+
+# Sign-off's SPEF is used where a sign-off run has left one, else the
+# layout is extracted here with the kit's rules.
+check-rc: $(TECH_BUILD)/prepared
+	@rm -rf $(CHECK_BUILD)/rc
+	@mkdir -p $(CHECK_BUILD)/rc
+	CHECK_LAYOUT=$(BUILD)/final.odb CHECK_OUT=$(CHECK_BUILD)/rc CHECK_SPEF=$(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef) \
+	  $(PNR) scripts/check_rc.tcl > $(CHECK_BUILD)/rc.log 2>&1 \
+	  || { grep -v '^\[' $(CHECK_BUILD)/rc.log | tail -20; exit 1; }
+	$(PYTHON) scripts/check_rc.py $(CHECK_BUILD)/rc $(CLOCK_PERIOD_PS)
+
+# Each check once on a bad input, which it must fail.
+CASE_BUILD := $(CHECK_BUILD)/cases
+
+define expect_failure
+	@if $(2) > $(CASE_BUILD)/$(1).log 2>&1; then \
+	  echo "$(1): passed a bad input"; exit 1; \
+	else \
+	  echo "$(1): fails as it must"; grep -h '^FAIL\|^ERROR' $(CASE_BUILD)/$(1).log | head -4 | sed 's/^/  /'; \
+	fi
+endef
+
+check-cases: $(TECH_BUILD)/prepared
+	@mkdir -p $(CASE_BUILD)
+	$(PYTHON) tests/cases/scan_enable_cut.py $(BUILD)/placed.v $(CASE_BUILD)/scan_enable_cut.v
+	$(call expect_failure,scan,$(PYTHON) scripts/check_scan.py $(CASE_BUILD)/scan_enable_cut.v $(TECH_BUILD)/lib/tt \
+	  $(CASE_BUILD)/scan $(SCAN_MACRO_MODELS) -- $(SCAN_SIM))
+	$(call expect_failure,slvt,$(PYTHON) scripts/check_slvt.py tests/cases/slvt.v $(SLVT_LIMIT))
+	$(call expect_failure,dont_use,$(PYTHON) scripts/check_dont_use.py tests/cases/dont_use.v)
+	CHECK_LAYOUT=$(BUILD)/7_placed.odb CHECK_OUTPUT=$(CASE_BUILD)/clock_cell_resized.odb \
+	  $(PNR) tests/cases/clock_cell_resized.tcl > $(CASE_BUILD)/clock_cell_resized.log 2>&1
+	$(call expect_failure,clock_cells,CHECK_LAYOUT=$(CASE_BUILD)/clock_cell_resized.odb $(PNR) scripts/check_clock_cells.tcl)
+	$(call expect_failure,outline,$(PYTHON) scripts/check_outline.py $(BUILD)/1_floorplan.def tests/cases/outline.def)
+	$(call expect_failure,margins,$(PYTHON) scripts/check_margins.py tests/cases/margins/sta.tsv tree:65:tests/cases/margins/tree.txt)
+	$(call expect_failure,rc,$(PYTHON) scripts/check_rc.py tests/cases/rc $(CLOCK_PERIOD_PS))
+	$(call expect_failure,xprop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop CHECK_BUILD=$(CASE_BUILD) XPROP_MODELS="$(XPROP_CASE_MODELS)")
