@@ -5,6 +5,7 @@ import fnmatch
 import os
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import dont_use_patterns, fail, finish, read_netlist
 

@@ -9,6 +9,7 @@ import re
 import statistics
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import fail, finish, need, stop
 from check_margins import stage_slacks

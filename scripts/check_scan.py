@@ -11,6 +11,7 @@ import shlex
 import subprocess
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import fail, finish, liberty_files, need, read_netlist, stop, tcl_settings
 
