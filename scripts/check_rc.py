@@ -71,7 +71,7 @@ def lengths(path):
             fields = line.split()
             if len(fields) != 2:
                 stop(f"{path}:{number}: unparsed line")
-            found[fields[1]] = float(fields[0])
+            found[unescape(fields[1])] = float(fields[0])
     if not found:
         stop(f"{path}: no net")
     return found

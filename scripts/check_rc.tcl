@@ -53,6 +53,16 @@ if {$routed == 0} {
 
 # layer RC of the flow
 estimate_parasitics -placement -spef_file $out/estimated.spef
+
+# with several corners the estimate is written once a corner, and the slow one is kept
+if {[file exists $out/estimated_slow.spef]} {
+  file rename -force $out/estimated_slow.spef $out/estimated.spef
+  file delete -force {*}[glob -nocomplain $out/estimated_*.spef]
+}
+if {![file exists $out/estimated.spef]} {
+  puts "FAIL no estimated SPEF written"
+  exit 1
+}
 write_slacks $out/estimated_slacks.txt estimated
 
 # extraction, sign-off's where it exists
