@@ -256,9 +256,9 @@ one of these actions takes place, in this order of priority:
    * - ``ring_update``
      - the configuration ``<= frame[347:0]``
 
-Status bits written by the host are ignored. During a ring reset the frame
-captures the default configuration and a zero status, so ``ring_out`` is
-known from R1 on.
+Status bits written by the host are ignored. ``ring_out`` is undefined while
+``ring_rst_n`` is low. The frame captures the default configuration and a
+zero status during the ring reset, so ``ring_out`` shows them from R1 on.
 
 .. list-table::
    :header-rows: 1

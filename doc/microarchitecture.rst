@@ -33,7 +33,8 @@ pin in place of the synchronizer output.
    * - ``u_ring_rst_sync``
      - ``ring_clk``
      - ``ring_rst_n``
-     - ``ring_rst_n_sync``: resets the ring
+     - ``ring_block``, its inverse, blocks the host operations through the
+       D inputs of the ring registers
    * - ``u_ring_core_rst_sync``
      - ``ring_clk``
      - ``rst_n``
@@ -47,6 +48,8 @@ port is blocked, so no register sees a reset edge inside its setup window.
 ``port_block`` acts only in the D inputs of port and output registers and in
 ``pose_ready``. It never reaches a clock-gate enable, a control register or
 ``row_active``, and the acceptances inside the core are formed without it.
+``ring_block`` likewise acts only in the D inputs of the frame, the
+configuration registers and ``update_pending``.
 
 Control and valid registers take the synchronous reset. Datapath registers
 take none. Every ``clock_gate`` enable is ORed with its domain's reset, so

@@ -46,14 +46,20 @@ three. ``ring_out`` is driven by frame bit 0 with no logic after the flop.
      - clear
 
 The frame captures in every cycle of the ring reset, so ``ring_out`` is known
-from the first cycle after it. Host operations are ignored while the ring
-reset is asserted. The ring reset is released four ``ring_clk`` edges after
-``ring_rst_n`` rises (two synchronizer stages and two plain flops), so the
-first operation that takes effect is the one sampled on the fifth rising edge
-after the release. At the other end, an operation sampled on the first two
-edges after ``ring_rst_n`` falls can still move the frame or the
-configuration, but the reset that follows overwrites every register that it
-touched, and the core side is already held by ``cfg_reset``.
+from the first cycle after it. The ring reset is released four ``ring_clk``
+edges after ``ring_rst_n`` rises (two synchronizer stages and two plain
+flops), so the first operation that takes effect is the one sampled on the
+fifth rising edge after the release.
+
+Host operations are ignored from the first edge that samples ``ring_rst_n``
+low. ``ring_reset`` arrives two edges later, so the operations are also
+blocked by ``ring_block``, the inverse of the immediate output of
+``u_ring_rst_sync``. As with ``port_block`` in the core, ``ring_block`` acts
+only on D inputs and never on a clock-gate enable. A blocked shift or capture
+opens the frame gate and the frame captures, which is not seen because
+``ring_out`` is undefined while ``ring_rst_n`` is low. A blocked update opens
+the configuration gate and loads the defaults, which the reset loads two
+edges later in any case, and it leaves ``update_pending`` unchanged.
 
 Configuration handshake
 -----------------------
@@ -146,7 +152,8 @@ Resets
      - ``ring_rst_n``
      - ``ring_clk``
      - ``ring_reset``
-     - ring chain, ring side of both handshakes
+     - ring chain, ring side of both handshakes, while the synchronizer
+       output itself is ``ring_block``
    * - ``u_ring_core_rst_sync``
      - ``rst_n``
      - ``ring_clk``

@@ -53,6 +53,7 @@ module reproj #(
   logic ring_reset;
   logic ring_core_reset;
   logic port_block;
+  logic ring_block;
 
   // camera path
   logic                          stage_push;
@@ -205,6 +206,8 @@ module reproj #(
     cfg_reset <= cfg_reset_stage;
   end
 
+  assign ring_block = !ring_rst_n_sync;
+
   always_ff @(posedge ring_clk) begin
     ring_reset_stage <= !ring_rst_n_sync;
     ring_reset <= ring_reset_stage;
@@ -219,6 +222,7 @@ module reproj #(
   ring_chain u_ring (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
+    .ring_block     (ring_block),
     .scan_en        (scan_en),
     .ring_in        (ring_in),
     .ring_shift     (ring_shift),

@@ -3,6 +3,7 @@ module ring_chain
 (
   input  logic                   ring_clk,
   input  logic                   ring_reset,
+  input  logic                   ring_block,
   input  logic                   scan_en,
 
   input  logic                   ring_in,
@@ -21,7 +22,9 @@ module ring_chain
 );
 
   logic                   shift_op;
+  logic                   update_request;
   logic                   update_op;
+  logic                   config_default;
   logic                   frame_enable;
   logic                   config_enable;
   logic                   status_enable;
@@ -33,8 +36,12 @@ module ring_chain
   logic                   transfer_current;
 
   // host operations, ignored in reset
-  assign shift_op = ring_shift && !ring_reset;
-  assign update_op = ring_update && !ring_shift && !ring_capture && !ring_reset;
+  // ring_block stops them from the first edge that samples ring_rst_n low,
+  // two edges before ring_reset. It acts only on D inputs, and a blocked
+  // shift or capture lets the frame capture, so the gates see ring_reset alone.
+  assign shift_op = ring_shift && !ring_block && !ring_reset;
+  assign update_request = ring_update && !ring_shift && !ring_capture;
+  assign update_op = update_request && !ring_block && !ring_reset;
 
   // shift frame
   // the frame captures while the ring is in reset, so that ring_out is known
@@ -59,7 +66,10 @@ module ring_chain
   assign ring_out = frame[0];
 
   // configuration registers
-  assign config_enable = update_op || ring_reset;
+  // A blocked update loads the defaults, which the reset two edges later
+  // loads anyway.
+  assign config_enable = update_request || ring_reset;
+  assign config_default = ring_reset || ring_block;
 
   clock_gate u_config_gate (
     .clk         (ring_clk),
@@ -69,7 +79,7 @@ module ring_chain
   );
 
   always_ff @(posedge config_clk) begin
-    if (ring_reset) begin
+    if (config_default) begin
       configuration <= CONFIG_DEFAULT;
     end else begin
       configuration <= frame[CONFIG_BITS-1:0];
