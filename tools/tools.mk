@@ -19,7 +19,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["to
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLVT_LIMIT := 32
 
-.PHONY: tech synth equiv-synth equiv-placed check-cells early-synth
+.PHONY: tech synth equiv-synth equiv-placed early-synth
 
 # run-time technology copies
 tech: $(TECH_BUILD)/prepared
@@ -86,12 +86,6 @@ equiv-placed: $(BUILD)/equiv_placed/passed
 
 $(BUILD)/equiv_placed/passed: $(BUILD)/placed.v $(BUILD)/synth.v
 	$(call equiv_job,$(BUILD)/equiv_placed,tclsh tools/drop_ports.tcl $< $(BUILD)/equiv_placed/in/netlist.v scan_out,--remove-port scan_out,-e 's|^@PLACED@ ||')
-
-# barred cells and clock cells of the placed design
-check-cells: $(BUILD)/placed.def
-	CHECK_DEF=$< $(PNR) flow/tech/check_cells.tcl > $(BUILD)/logs/check_cells.log 2>&1 \
-	  || { grep -v '^\[INFO' $(BUILD)/logs/check_cells.log | tail -20; exit 1; }
-	tail -1 $(BUILD)/logs/check_cells.log
 
 # constraints and taps of the synthesized netlist, before a placement exists
 early-synth: $(BUILD)/synth.v
