@@ -14,6 +14,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # sign-off groups run in CI
 bench:
@@ -30,8 +31,10 @@ check-floorplan: $(BUILD)/placed.def
 
 ci: mutants place equiv-placed early check-floorplan
 
-signoff:
+# the whole sign-off, then the project's own checks on the same layout
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD) build/signoff
