@@ -230,12 +230,22 @@ reads ``ring_out`` at each of the next 492 edges, shifting after each read,
 so bit 0 comes first. Writing and reading can be combined: a capture followed
 by 492 shifts reads the old frame while the new one is shifted in.
 
-A configuration update reaches the core's copy within 16 ``ring_clk`` periods
-while ``rst_n`` stays high, and about six when the core is free. The core
-then loads it in the first cycle with no row being sent and no setup running.
-Rows and homography setups that begin before the load use the previous
-configuration. An update made while ``rst_n`` is asserted reaches the core
-after the ring sees ``rst_n`` released.
+The core loads its copy of the configuration only at free ``clk`` edges. An
+edge is busy if the core is in reset at it, if it is one of E1 to E2064 of an
+accepted line start, or if a homography setup runs at it, and free
+otherwise. When the core is free, an update reaches the copy about six
+``ring_clk`` periods after its ``ring_update`` edge.
+
+While the core is busy, the handshake can hold a transfer of a configuration
+older than the last update. The core loads that older configuration at its
+first free edge, and the newest follows about six ``ring_clk`` periods later
+and is loaded at the next free edge. The copy holds the last configuration
+that the ring accepted at every free edge that lies at least 16 ``ring_clk``
+periods after both the ``ring_update`` edge and the last busy edge. A row or
+setup that begins before the first such edge uses the previous
+configuration, the newest, or one accepted in between, and keeps it
+throughout. An update made while
+``rst_n`` is asserted is sent once the ring sees ``rst_n`` released.
 
 Register ring map
 ~~~~~~~~~~~~~~~~~

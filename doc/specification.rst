@@ -409,7 +409,10 @@ transfer was cut by ``rst_n``.
 The core loads a configuration copy only in a cycle in which ``setup_busy``
 and ``row_active`` are both low, and holds the handshake until then. Each
 homography and each display row is therefore computed from one
-configuration.
+configuration. A transfer held by a busy core can carry a configuration
+older than the last update. That one is loaded first, and the newest follows
+in a later free cycle. Interface, Register ring gives the bound after which
+the copy holds the newest configuration.
 
 Counters
 ~~~~~~~~
@@ -721,8 +724,9 @@ leave a value open, the model marks it unknown instead of guessing: a pixel
 or counter that depends on a configuration still in transfer, on a staging
 FIFO that pixels faster than one every two cycles may have filled, or on a
 setup that may or may not have finished at a switch reached early through
-sync errors. It uses bounds for these cases (16 ``ring_clk`` periods for a
-transfer to arrive, 1,500 cycles of setup, 30 cycles of latency, 8,192 quiet
+sync errors. It uses bounds for these cases (16 ``ring_clk`` periods after
+both an update and the last busy cycle for the copy to hold the newest
+configuration, 1,500 cycles of setup, 30 cycles of latency, 8,192 quiet
 cycles after pixels closer than two cycles, 40 ``ring_clk`` periods for a
 status snapshot to settle), which decide only what is known, never a value.
 

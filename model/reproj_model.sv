@@ -276,6 +276,7 @@ package reproj_model_pkg;
     config_t cfg_candidates[$];
     int arrival_count;
     bit arrived;
+    int free_ring_edges;
 
     // ring frame
     bit [FRAME_BITS-1:0] frame;
@@ -353,6 +354,7 @@ package reproj_model_pkg;
       frame = '0;
       frame_known = '0;
       status_stable = 0;
+      free_ring_edges = 0;
       clear_core();
       exact = '0;
       seq_sure = 0;
@@ -491,6 +493,11 @@ package reproj_model_pkg;
       return ring_cfg;
     endfunction
 
+    // the model's own bounds on rows and setups, so free here means surely free
+    function bit core_free();
+      return core_high_run > RESET_EDGES && cycle >= row_busy_until && cycle >= setup_busy_until;
+    endfunction
+
     function bit config_settled();
       return ring_cfg_known && core_cfg_known && cfg_candidates.size() == 0 && core_cfg == ring_cfg;
     endfunction
@@ -609,6 +616,11 @@ package reproj_model_pkg;
         ring_core_high_run = 0;
 
       status_stable++;
+
+      if (core_free())
+        free_ring_edges++;
+      else
+        free_ring_edges = 0;
 
       // the frame captures the defaults and a zero status in reset, known
       // once the pin is high again
@@ -754,10 +766,14 @@ package reproj_model_pkg;
 
     // configuration transfer
 
+    // A busy core may load an older snapshot at its first free edge and the
+    // newest some ring periods later, so the copy is taken as the newest only
+    // after the bound has passed both since the update and since the core
+    // was last busy. Until then every candidate is possible.
     function void settle_config();
       if (cfg_candidates.size() == 0 || !arrived || !core_cfg_known)
         return;
-      if (cycle < row_busy_until || cycle < setup_busy_until)
+      if (!core_free() || free_ring_edges < CONFIG_ARRIVAL_RING_EDGES)
         return;
       core_cfg = cfg_candidates[cfg_candidates.size() - 1];
       cfg_candidates.delete();
