@@ -86,7 +86,7 @@ module reproj_tb;
   longint rows_cut;
   longint status_checks;
 
-  // own generator, so runs repeat across simulators
+  // own generators, so a run repeats in either simulator
   logic [63:0] random_state;
 
   function automatic int unsigned random_word();
@@ -96,7 +96,7 @@ module reproj_tb;
     return random_state[47:16];
   endfunction
 
-  // idle data has its own generator, so the order of driver processes never moves a run's plan
+  // idle data
   logic [63:0] noise_state;
 
   function automatic int unsigned noise_word();
@@ -142,7 +142,7 @@ module reproj_tb;
     end
   end
 
-  // traffic plans, each driven at the falling edge before the clk edge that samples it
+  // traffic plans, in clk edges
   typedef struct {
     longint edge_at;
     int frame;
@@ -257,13 +257,13 @@ module reproj_tb;
 
     model = new(20);
 
-    // both resets fall after time zero, so every process sees the edge
+    // resets fall after time zero, so every process sees the edge
     #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
   end
 
-  // model and output checks at every clk edge, with the values held before it
+  // model and output checks
   always @(posedge clk) begin
     reproj_row row;
     cycle++;
@@ -287,8 +287,7 @@ module reproj_tb;
     model.ring_edge(ring_rst_n, rst_n, ring_in, ring_shift, ring_update, ring_capture, ring_out);
   end
 
-  // Rows in flight are lost when rst_n is asserted. pose_ready falls at once, and
-  // the output register clears comp_pixel_valid at the first clk edge after it.
+  // pose_ready falls at once with rst_n, comp_pixel_valid at the next clk edge
   always @(negedge rst_n) begin
     reset_fall_cycle = cycle;
     foreach (expected_drop_edge[i])
@@ -306,8 +305,7 @@ module reproj_tb;
       report("comp_pixel_valid high after the first clk edge of a core reset");
   end
 
-  // The output register drives pixel u at edge E16 + u, so it is seen at the
-  // next edge, 17 + u after the edge that sampled the line start.
+  // pixel u is driven from E16 + u and sampled at E17 + u
   task automatic check_output();
     reproj_row row;
     longint first;
@@ -334,7 +332,7 @@ module reproj_tb;
       end
     end
 
-    // the output register holds its start-up value until the first clk edge
+    // start-up value before the first clk edge
     if (cycle == 1 && !expected_valid)
       return;
     if (comp_pixel_valid !== expected_valid) begin
@@ -440,7 +438,6 @@ module reproj_tb;
   end
 
   // waits
-  // returns at the falling edge after edge target, where the edge count is settled
   task automatic wait_edge(longint target);
     @(negedge clk);
     while (cycle < target)
@@ -455,8 +452,7 @@ module reproj_tb;
     repeat (count) @(negedge ring_clk);
   endtask
 
-  // Moves an asynchronous pin change off both clocks' edges, so the bench and the
-  // design sample the same value.
+  // keeps asynchronous pin changes off both clocks' edges, so the model and the design agree
   task automatic clear_of_edges();
     real clk_since;
     real ring_since;
@@ -469,7 +465,7 @@ module reproj_tb;
     end
   endtask
 
-  // resets, asserted a fraction of a cycle after a falling clk edge
+  // resets
   task automatic core_reset(real length_ns);
     clear_of_edges();
     rst_n = 1'b0;
@@ -528,7 +524,7 @@ module reproj_tb;
     ring_pulse_update();
   endtask
 
-  // names the ring fields in which a read frame differs from the capture
+  // ring fields that differ from the capture
   function automatic void describe_frame_difference(logic [FRAME_BITS-1:0] seen, bit [FRAME_BITS-1:0] expected,
                                                     bit [FRAME_BITS-1:0] known);
     string names[20];
@@ -556,7 +552,7 @@ module reproj_tb;
     end
   endfunction
 
-  // Captures and shifts the frame out, bit 0 first, shifting frame_in behind it.
+  // capture, then shift out bit 0 first while frame_in goes in
   task automatic ring_read(logic [FRAME_BITS-1:0] frame_in, bit recirculate);
     while (ring_rst_n !== 1'b1 || ring_cycle < ring_release_cycle + 5)
       @(negedge ring_clk);
@@ -589,8 +585,7 @@ module reproj_tb;
       report("configuration never settled in the model");
   endtask
 
-  // A row's misses are all counted once its last pixel has left, so status is
-  // read 40 ring_clk periods after that as well as after the model's last change.
+  // misses are complete when a row's last pixel has left, so status waits 40 ring periods after it
   function automatic bit status_quiet();
     return expected_rows.size() == 0 && ring_cycle > last_row_ring_cycle + 40 &&
            model.status_settled() && !model.core_in_reset();
@@ -621,7 +616,6 @@ module reproj_tb;
                               frame_start_first && r == 0, 1'b1, COLUMNS, 2});
   endfunction
 
-  // whole camera frames back to back, returning the edge after the last row
   function automatic longint plan_camera_frames(longint first_edge, int frames, int rows);
     for (int f = 0; f < frames; f++) begin
       plan_camera_rows(first_edge + longint'(f) * rows * LINE_GAP, next_camera_frame, 0, rows, 1'b1);
@@ -639,13 +633,12 @@ module reproj_tb;
     return first_edge + longint'(row) * LINE_GAP;
   endfunction
 
-  // a pose whose words are offered from first_edge, one per cycle
   function automatic void plan_pose(longint first_edge, pose_t words, int last_at);
     for (int i = 0; i < 12; i++)
       pose_plan.push_back('{first_edge + i, words[i], i == last_at});
   endfunction
 
-  // a pose whose last word is offered exactly at edge final_edge
+  // last word exactly at final_edge
   function automatic void plan_pose_ending(longint final_edge, pose_t words);
     for (int i = 0; i < 11; i++)
       pose_plan.push_back('{final_edge - 40 + i, words[i], 1'b0});
@@ -704,7 +697,7 @@ module reproj_tb;
     $finish;
   end
 
-  // sustained traffic at full rate for the figures and the power activity
+  // sustained workload
   task automatic test_workload();
     config_t setting;
     longint camera_first;
@@ -722,7 +715,7 @@ module reproj_tb;
     plan_camera_rows(camera_first + 2 * rows * LINE_GAP, next_camera_frame, 0, 4, 1'b1);
     plan_lines(display_first, 0, 2 * rows, rows, LINE_GAP);
 
-    // one pose per slice, each well ahead of its deadline
+    // one pose per slice
     poses[0] = turn_pose(24, 0, 3, -5);
     poses[1] = turn_pose(-16, 8, -2, -3);
     poses[2] = turn_pose(40, -8, 5, -6);
@@ -738,7 +731,7 @@ module reproj_tb;
     $display("FIGURE row_span_cycles %0d", worst_span);
   endtask
 
-  // identity pose over whole frames, with the display one frame behind at the end
+  // identity pose over whole frames
   task automatic test_identity();
     config_t setting;
     longint camera_first;
@@ -765,13 +758,14 @@ module reproj_tb;
       report($sformatf("%0d pixels could not be predicted", pixels_unknown));
   endtask
 
-  // misses and border fill from poses that point outside the strip
+  // misses and border fill
   task automatic test_border();
     config_t setting;
     longint camera_first;
     longint display_first;
     pose_t far_right;
     int one;
+    longint misses_before;
 
     one = 1 << 30;
     setting = small_config(20, 32, 36'habc_123_456);
@@ -783,21 +777,35 @@ module reproj_tb;
     next_camera_frame++;
     plan_lines(display_first, 0, 64, 32, LINE_GAP);
 
-    // W falls to zero at about column 1,707, with a roll on top
+    // W reaches zero near column 1,707
     far_right = make_pose(one, -(40 << 14), 0, 40 << 14, one, 0, -(3 << 29), 0, one, 0, 0, 0);
     plan_pose(line_edge(display_first, 6) + 100, far_right, 11);
-    // forty rows below the newest row
     plan_pose(line_edge(display_first, 20) + 100, shift_pose(0, 160), 11);
-    // off the left edge for a third of the row, and rows above the window
     plan_pose(line_edge(display_first, 38) + 100, turn_pose(-80, 0, -2700, -80), 11);
 
+    // identity for the next frame
+    plan_pose(line_edge(display_first, 50) + 100, identity_pose(), 11);
     wait_traffic_done();
     if (model.st.miss_count == 0)
       report("no misses were expected, so border fill went unchecked");
     read_status("after the border frames", 1'b1);
+
+    // Camera rows 4,097 cycles apart put the newest ended row 3,072, 3,071, 3,070 and
+    // 3,069 cycles before four line starts, so only the first serves it.
+    camera_first = cycle + 64;
+    for (int r = 0; r < 7; r++)
+      camera_plan.push_back('{camera_first + longint'(r) * (LINE_GAP + 1), next_camera_frame, r, r == 0, 1'b1, COLUMNS, 2});
+    next_camera_frame++;
+    plan_lines(camera_first + (LINE_GAP + 1) + 4094 + 3072, 0, 4, 32, LINE_GAP);
+    misses_before = model.st.miss_count;
+    wait_traffic_done();
+    if (model.st.miss_count - misses_before != 3 * COLUMNS)
+      report($sformatf("the model expects %0d misses at the 3,072-cycle boundary, not three rows",
+                       model.st.miss_count - misses_before));
+    read_status("after the served-row boundary", 1'b1);
   endtask
 
-  // several poses per slice, poses at the deadline, and a height that is not a multiple of 16
+  // poses per slice and at the deadlines
   task automatic test_slices();
     config_t setting;
     longint camera_first;
@@ -815,21 +823,22 @@ module reproj_tb;
     next_camera_frame++;
     plan_lines(display_first, 0, 2 * rows + 2, rows, LINE_GAP);
 
-    // two poses for slice 16 and three for slice 32, the last of each wins
+    // two poses for slice 16, three for slice 32
     plan_pose(line_edge(display_first, 3) + 100, shift_pose(3, -4), 11);
     plan_pose(line_edge(display_first, 12) + 100, shift_pose(-5, -6), 11);
     plan_pose(line_edge(display_first, 17) + 100, shift_pose(7, -3), 11);
     plan_pose(line_edge(display_first, 22) + 100, shift_pose(-1, -9), 11);
     plan_pose(line_edge(display_first, 29) + 100, shift_pose(2, -5), 11);
 
-    // completed at E2 of the deadline line start of the next frame's slice 0
+    // at E2 of the deadline of the next slice 0
     plan_pose_ending(line_edge(display_first, 34) + 2, shift_pose(-6, -2));
 
-    // completed at E3 and E4 of the deadlines of slices 16 and 32, so each waits
+    // at E3 and E4 of a deadline, so each waits, the last one across the frame wrap
     plan_pose_ending(line_edge(display_first, rows + 14) + 3, shift_pose(9, -7));
     plan_pose_ending(line_edge(display_first, rows + 30) + 4, shift_pose(-3, -1));
+    plan_pose_ending(line_edge(display_first, rows + 34) + 3, shift_pose(4, -6));
 
-    // slices 16, 32 and the next slice 0 all had their pose in time
+    // no late pose in the first frame
     wait_edge(line_edge(display_first, 1));
     late_before = model.st.late_pose_count;
     wait_edge(line_edge(display_first, rows + 1));
@@ -842,7 +851,7 @@ module reproj_tb;
     read_status("after the slice frames", 1'b1);
   endtask
 
-  // rst_n at every word of a pose, misplaced pose_last, and rst_n in mid-traffic
+  // core reset and pose framing
   task automatic test_core_reset();
     config_t setting;
     longint camera_first;
@@ -854,8 +863,7 @@ module reproj_tb;
     setting = small_config(20, 20, 36'h123_456_789);
     configure(setting);
 
-    // The sender holds the word that rst_n interrupts. A line start and a pose
-    // word are offered in every cycle around the release.
+    // rst_n at each word position, with line starts held across the release
     for (int k = 0; k <= 12; k++) begin
       taken_start = pose_words_taken;
       plan_pose(cycle + 4, shift_pose(k, -k), 11);
@@ -876,7 +884,7 @@ module reproj_tb;
       read_status($sformatf("after rst_n at pose word %0d", k), 1'b1);
     end
 
-    // pose_last on word 5, then twelve words without it
+    // pose_last on the sixth word, then twelve words without it
     plan_pose(cycle + 4, shift_pose(1, 1), 5);
     plan_pose(cycle + 30, shift_pose(2, 2), 12);
     plan_pose(cycle + 60, shift_pose(3, 3), 11);
@@ -884,7 +892,7 @@ module reproj_tb;
     wait_traffic_done();
     read_status("after misplaced pose_last", 1'b1);
 
-    // rst_n in the middle of a display row and a camera row
+    // rst_n in mid-traffic
     camera_first = cycle + 64;
     display_first = camera_first + 3 * LINE_GAP + 1000;
     void'(plan_camera_frames(camera_first, 2, 20));
@@ -895,14 +903,13 @@ module reproj_tb;
     @(negedge clk);
     #(period_ns * 0.2);
     core_reset(60.0);
-    // the first pose after a reset is discarded, the second sets slice 0 of the next frame
     plan_pose(cycle + 1, shift_pose(5, -3), 11);
     plan_pose(cycle + 30, turn_pose(30, 0, 6, -5), 11);
     wait_traffic_done();
     read_status("after rst_n in mid-traffic", 1'b1);
   endtask
 
-  // short, long and back-to-back camera rows, then staging overflow
+  // camera row errors and staging overflow
   task automatic test_camera_errors();
     config_t setting;
     longint frame_edge[3];
@@ -916,7 +923,7 @@ module reproj_tb;
     frame_edge[1] = frame_edge[0] + 22 * LINE_GAP;
     frame_edge[2] = frame_edge[1] + 22 * LINE_GAP;
 
-    // frame 0: rows 3 short, 5 long, 6 to 15 of two pixels each
+    // short, long and back-to-back rows
     at = frame_edge[0];
     row = 0;
     for (int r = 0; r < 26; r++) begin
@@ -933,7 +940,7 @@ module reproj_tb;
     end
     next_camera_frame++;
 
-    // frame 1: four rows at a pixel per cycle overrun staging during the reads
+    // four rows at a pixel per cycle
     at = frame_edge[1];
     for (int r = 0; r < 20; r++) begin
       camera_plan.push_back('{at, next_camera_frame, r, r == 0, 1'b1, COLUMNS, r < 4 ? 1 : 2});
@@ -941,7 +948,7 @@ module reproj_tb;
     end
     next_camera_frame++;
 
-    // frame 2: clean rows again
+    // clean rows
     plan_camera_rows(frame_edge[2], next_camera_frame, 0, 20, 1'b1);
     next_camera_frame++;
 
@@ -958,11 +965,12 @@ module reproj_tb;
     wait_traffic_done();
   endtask
 
-  // configuration and status over the ring, ring_rst_n alone, saturating counters
+  // register ring
   task automatic test_ring();
     config_t first;
     config_t second;
     config_t third;
+    config_t fourth;
     longint camera_first;
     longint display_first;
     longint line_at;
@@ -975,7 +983,7 @@ module reproj_tb;
     configure(first);
     ring_read('0, 1'b1);
 
-    // host operations while the ring is in reset are ignored
+    // host operations during ring_rst_n
     second = small_config(24, 24, 36'h111_222_333);
     fork
       ring_reset(6000.0);
@@ -993,7 +1001,7 @@ module reproj_tb;
     if (model.ring_config() != default_config())
       report("the model kept a configuration written during ring_rst_n");
 
-    // shifting from the first cycle after the ring reset ends
+    // shifting from the first cycle after ring_rst_n
     third = small_config(20, 20, 36'h0aa_0bb_0cc);
     ring_reset(60.0);
     ring_shift_frame({{STATUS_FIELD_BITS{1'b0}}, third}, 8);
@@ -1003,7 +1011,7 @@ module reproj_tb;
     line_plan.push_back('{cycle + 5, 1'b1, 1});
     wait_traffic_done();
 
-    // ring_rst_n alone between two rows, with R5 of the core's copy at E0 of the next line start
+    // ring_rst_n in mid-traffic, with R5 of the core's copy at E0 of a line start
     configure(first);
     camera_first = cycle + 64;
     display_first = camera_first + 3 * LINE_GAP + 1000;
@@ -1019,7 +1027,31 @@ module reproj_tb;
     wait_traffic_done();
     read_status("after ring_rst_n in mid-traffic", 1'b1);
 
-    // every 16-bit counter that can be driven to its limit
+    // line starts 4,095 and 4,096 cycles after an accepted one
+    line_plan.push_back('{cycle + 10, 1'b1, 1});
+    line_plan.push_back('{cycle + 10 + LINE_GAP - 1, 1'b0, 1});
+    line_plan.push_back('{cycle + 10 + LINE_GAP, 1'b0, 1});
+    wait_traffic_done();
+
+    // ring_update together with a shift, then with a capture, is not taken
+    fourth = small_config(24, 20, 36'h444_555_666);
+    for (int i = 0; i < FRAME_BITS; i++) begin
+      @(negedge ring_clk);
+      ring_shift = 1'b1;
+      ring_in = i < CONFIG_BITS ? fourth[i] : 1'b0;
+      ring_update = i == FRAME_BITS - 1;
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    ring_read('0, 1'b1);
+    if (model.ring_config() != first)
+      report("the model took an update that came with a shift or a capture");
+
+    // saturating counters
     line_plan.push_back('{cycle + 10, 1'b0, 70000});
     for (int i = 0; i < 70000; i++)
       pose_plan.push_back('{cycle + 10, 32'(i), 1'b0});
@@ -1027,7 +1059,7 @@ module reproj_tb;
     read_status("after saturating line starts and pose words", 1'b1);
   endtask
 
-  // configuration updates around rst_n and during slice setup and rows
+  // configuration updates
   task automatic test_config_update();
     config_t setting;
     config_t next;
@@ -1038,7 +1070,7 @@ module reproj_tb;
 
     one = 1 << 30;
 
-    // update while rst_n is asserted
+    // update during rst_n
     setting = small_config(20, 20, 36'h321_654_987);
     fork
       core_reset(7000.0);
@@ -1051,7 +1083,7 @@ module reproj_tb;
     line_plan.push_back('{cycle + 5, 1'b1, 1});
     wait_traffic_done();
 
-    // updates in the ring cycles around the release of rst_n
+    // updates around the release of rst_n
     for (int k = 0; k < 7; k++) begin
       next = small_config(20, 20, 36'(64'h100_200_300 * (k + 1)));
       ring_shift_frame({{STATUS_FIELD_BITS{1'b0}}, next}, 0);
@@ -1063,7 +1095,8 @@ module reproj_tb;
       wait_traffic_done();
     end
 
-    // an update during slice setup and one during a row
+    // updates during slice setup and during a row
+    pose_plan.push_back('{cycle + 1, 32'd0, 1'b1});
     setting = small_config(20, 20, 36'h7e7_e7e_7e7);
     configure(setting);
     camera_first = cycle + 64;
@@ -1071,7 +1104,6 @@ module reproj_tb;
     void'(plan_camera_frames(camera_first, 2, 20));
     plan_lines(display_first, 0, 36, 20, LINE_GAP);
 
-    // the pose's setup keeps the old geometry, the rows after it take the new border
     done_edge = line_edge(display_first, 6) + 2400;
     plan_pose_ending(done_edge, make_pose(one, -(60 << 14), 0, 60 << 14, one, -(20 << 14), 0, 20 << 14, one,
                                           -(24 << 12), 4 << 12, 0));
@@ -1085,7 +1117,6 @@ module reproj_tb;
     wait_edge(done_edge);
     ring_pulse_update();
 
-    // row 17 has border on its left and keeps the border it started with
     plan_pose(line_edge(display_first, 16) + 2300, turn_pose(-20, 10, 16, -6), 11);
     next.border = 36'hd0d_0d0_d0d;
     next.cy = 32'd11 << 16;
@@ -1098,7 +1129,7 @@ module reproj_tb;
     read_status("after updates during setup and rows", 1'b1);
   endtask
 
-  // resets of minimum length swept across a configuration transfer and the status transfers
+  // minimum resets across the transfers
   task automatic test_reset_sweep();
     config_t setting;
     int steps;
@@ -1109,20 +1140,25 @@ module reproj_tb;
     longint unknown_before;
     string kind_name;
 
-    if (!$value$plusargs("steps=%d", steps))
-      steps = 24;
+    steps = 52;
     setting = small_config(20, 16, 36'h010_020_030);
     configure(setting);
     last_line = -LINE_GAP;
     phase_ns = real'(random_range(0, 99)) / 10.0;
 
     for (int step = 0; step < steps; step++) begin
-      kind = step % 3;
+      // rst_n in steps of about three clk cycles, the others in steps of about a ring period
+      if (step < 32) begin
+        kind = 0;
+        offset_ns = -12.0 + phase_ns * 0.3 + real'(step) * 2.9;
+      end else begin
+        kind = step < 42 ? 1 : 2;
+        offset_ns = -12.0 + phase_ns + real'((step - 32) % 10) * 9.1;
+      end
       kind_name = kind == 0 ? "rst_n" : (kind == 1 ? "ring_rst_n" : "both");
-      offset_ns = -12.0 + phase_ns + real'(step / 3) * 11.3;
       setting = small_config(20, 16, 36'(64'h111_0000_0001 * (step + 2)));
 
-      // reads the status left by the step before while the next frame goes in
+      // status of the step before, next frame in
       while (!status_quiet())
         @(posedge clk);
       ring_read({{STATUS_FIELD_BITS{1'b0}}, setting}, 1'b0);
@@ -1130,7 +1166,7 @@ module reproj_tb;
       if (!ring_status_checked)
         report($sformatf("status before sweep step %0d was not predicted", step));
 
-      // update sampled at the ring edge 15 ns after this falling edge
+      // update sampled 15 ns after this edge
       @(negedge ring_clk);
       fork
         begin
@@ -1149,7 +1185,7 @@ module reproj_tb;
         end
       join
 
-      // a border row shows which configuration the core holds
+      // border row
       while (!model.config_settled())
         @(posedge clk);
       wait_cycles(20);
@@ -1167,7 +1203,7 @@ module reproj_tb;
     read_status("after the sweep", 1'b1);
   endtask
 
-  // random traffic, poses, errors and resets
+  // random traffic
   task automatic test_random();
     config_t setting;
     longint camera_at;
@@ -1187,7 +1223,7 @@ module reproj_tb;
     configure(setting);
     $display("random: cam_rows %0d, disp_rows %0d", cam_rows, disp_rows);
 
-    // camera rows, now and then short or long, in frames of cam_rows
+    // camera rows
     camera_at = cycle + 64;
     end_edge = camera_at + 44 * LINE_GAP;
     camera_row = 0;
@@ -1208,7 +1244,7 @@ module reproj_tb;
       end
     end
 
-    // line starts a little over 4,096 cycles apart, some early, some with a wrong frame flag
+    // line starts, some early, some with a wrong frame flag
     line_at = cycle + 64 + 3 * LINE_GAP + random_range(0, 2000);
     display_row = 0;
     while (line_at < end_edge) begin
@@ -1220,7 +1256,7 @@ module reproj_tb;
       display_row = (display_row + 1) % disp_rows;
     end
 
-    // poses at random times, one word in twenty with a gap, few with pose_last misplaced
+    // poses
     for (int p = 0; p < 10; p++) begin
       longint at;
       at = cycle + 100 + longint'(random_range(0, 42)) * LINE_GAP + random_range(0, LINE_GAP);
@@ -1229,10 +1265,8 @@ module reproj_tb;
     end
     pose_plan.sort() with (item.edge_at);
 
-    // One reset of a random domain. rst_n comes at any time, with a line start and a
-    // pose soon after the release. A reset that reaches the core's configuration comes
-    // after a row has left, and the display pauses until the ring is written again,
-    // because rows that overlap a reset of the configuration are undefined.
+    // Rows that overlap a reset of the core's configuration are undefined, so
+    // ring_rst_n comes between rows and the display pauses until the ring is written.
     frames = random_range(0, 2);
     reset_at = cycle + 64 + longint'(random_range(12, 30)) * LINE_GAP;
     foreach (line_plan[i])

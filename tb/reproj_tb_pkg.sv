@@ -4,7 +4,7 @@ package reproj_tb_pkg;
 
   localparam int STATUS_FIELD_BITS = FRAME_BITS - CONFIG_BITS;
 
-  // small frames with a plane one metre ahead, so translations move the image
+  // small frames, plane one metre ahead
   function automatic config_t small_config(int cam_rows, int disp_rows, bit [35:0] border);
     config_t setting;
     setting = default_config();
@@ -16,7 +16,7 @@ package reproj_tb_pkg;
     return setting;
   endfunction
 
-  // camera pixel of a frame, row and column, mixed so that shifts and swaps show
+  // camera pixel, hashed so that shifts and swaps show
   function automatic bit [35:0] camera_pixel(int seed, int frame, int row, int column);
     bit [63:0] hash;
     hash = 64'h9e37_79b9_7f4a_7c15 ^ (64'(unsigned'(seed)) << 40);
@@ -47,8 +47,8 @@ package reproj_tb_pkg;
     return words;
   endfunction
 
-  // With the plane one metre ahead and fx = fy = 1,024, a translation of
-  // -q * 2^12 moves the source by q quarter pixels.
+  // with the plane one metre ahead and fx = fy = 1,024, a translation of
+  // -q * 2^12 moves the source by q quarter pixels
   function automatic pose_t shift_pose(int quarter_x, int quarter_y);
     return make_pose(1 << 30, 0, 0, 0, 1 << 30, 0, 0, 0, 1 << 30,
                      -quarter_x * (1 << 12), -quarter_y * (1 << 12), 0);
