@@ -165,7 +165,8 @@ and no later pixel was accepted for it at or before the E0 in question.
 Pixels past the 2,048th are discarded. The rows that a line start serves, and
 the camera frame that it binds, follow from the camera events sampled at or
 before its E0 (Reprojection engine, Camera rows, Served rows and Frame
-binding).
+binding). The one exception is a valid row that ended less than 3,072 cycles
+before E0, which is served only if the drain has already written it.
 
 Pixels closer than two cycles are outside this specification. The staging
 FIFO may then fill, and which pixels are dropped depends on the drain.

@@ -267,10 +267,21 @@ The served rows are fixed at E0 of each accepted line start (the edge that
 samples ``comp_line_start``, see Microarchitecture), from the camera events
 sampled at or before E0. The newest served row N is R - 1 if row R - 1 ended
 at least 3,072 cycles before E0, and R - 2 otherwise. Rows N - (``STRIP_ROWS``
-- 4) to N are served, each only if it is valid and written in the strip. For
-``STRIP_ROWS`` = 20 these are 17 rows, or 16 pairs of adjacent rows. The
-3,072 cycles cover the drain of the newest row. An assertion in the range
-check checks that every served row is complete in the strip.
+- 4) to N are served, each only if it is valid and its last pixel has been
+written in the strip by E3. For ``STRIP_ROWS`` = 20 these are 17 rows, or 16
+pairs of adjacent rows.
+
+The 3,072 cycles cover the drain of a row at the legal pixel rate, so a
+valid row that ended that long before E0 is always written. While every
+camera row has 2,048 pixels, row R - 2 ended at least 4,096 cycles before row
+R - 1, and every row from N down is therefore written. Short rows can bring a
+young row into the range. For example, a valid row A that ends at E0 - 10,
+followed by short rows that start at E0 - 8 and E0 - 6, makes A the row N
+while its last pixels may still wait in staging. Such a row is served only
+if the drain has finished it, and otherwise its samples are misses. Which of
+the two happens depends on the drain and is not fixed at the ports. An
+assertion in the range check checks that every row from N down is written
+whenever row R - 1 ended at least 3,072 cycles before E0.
 
 Frame binding
 ~~~~~~~~~~~~~

@@ -94,8 +94,8 @@ hold 1,536 pixels, which is more than can arrive in one window.
 
 The first pixel of a row that is stored carries the row start, even when the
 true first pixel was dropped. A lane after a row start belongs to the next
-slot, and the lap changes where the slot returns to 0. The lap serves only
-the assertion on served rows.
+slot, and the lap changes where the slot returns to 0. The lap tells a
+slot's row from the one ``STRIP_ROWS`` rows before it.
 
 A pixel that would open a new word is dropped if 512 words are held or
 reserved. A word is reserved when its first lane is filled and released when
@@ -130,9 +130,11 @@ from staging only if at most one word will be held when it arrives, two edges
 later, and it writes two pixels per cycle in steady flow.
 
 The drain keeps a tag for each slot: the lap of the row that it last started
-in the slot, and a complete flag that is set when column 2,047 of that row is
-written. Both are cleared by a core reset and are read only by the assertion
-below.
+in the slot, and a complete flag that is cleared when the first pixel of
+that row is written and set when column 2,047 is written. The flags are
+cleared by a core reset. The last write of a read window's gap is decided in
+the cycle before E2, so the tags are final from E2, and the range check
+reads them in the cycle before E4 for the row of that line start.
 
 Strip buffer
 ------------
@@ -189,8 +191,9 @@ At E4 the range check computes
   cycles before E0, and ``bound_rows`` - 2 otherwise, which is N less the
   bound frame's first row,
 - the slot of row N,
-- ``single_ok[d]``, set if row N - d is valid and, once the bound frame has
-  ended, lies inside it, and
+- ``single_ok[d]``, set if row N - d is valid, once the bound frame has
+  ended lies inside it, and its slot tag shows it complete with the lap of
+  row N - d, and
 - ``pair_ok[d]``, set if ``single_ok[d]`` and ``single_ok[d - 1]`` are both set.
 
 For a sample with y8 >= 0 and y0 <= ``cam_rows`` - 1 the depth is
@@ -200,8 +203,11 @@ clamps the lower neighbour onto the same row. The slot of row y0 is the slot
 of N less the depth, modulo ``STRIP_ROWS``, and the lower row lies in the next
 slot.
 
-The assertion ``a_served_rows_written`` checks, in the cycle after E4, that
-every served row's slot holds a complete row with the expected lap.
+The tag test only matters for a row that ended less than 3,072 cycles before
+E0, which only short rows just before E0 can bring into the range. The
+assertion ``a_served_rows_written`` checks, in the cycle before E4, that
+every row that passes the other tests is complete in its slot whenever row
+R - 1 ended at least 3,072 cycles before E0.
 
 Gather
 ------

@@ -929,6 +929,10 @@ package reproj_model_pkg;
         return 0;
       if (row.unsure)
         return 2;
+      // A row younger than the serve age may still sit in staging and is
+      // served only if the drain has finished it, which the ports do not show.
+      if (cycle - row.end_cycle < SERVE_AGE)
+        return 2;
       return 1;
     endfunction
 

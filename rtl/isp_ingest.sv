@@ -128,8 +128,8 @@ module isp_ingest #(
   end
 
   // Slot of the running row count. The lap, r div STRIP_ROWS mod 2, goes
-  // into the staging words only so that the served-row assertion can tell a
-  // slot's row from the one STRIP_ROWS rows before it.
+  // into the staging words so that the range check can tell a slot's row
+  // from the one STRIP_ROWS rows before it.
   assign slot_next = (slot == LAST_SLOT) ? 5'd0 : slot + 5'd1;
   assign lap_next = lap ^ (slot == LAST_SLOT);
 

@@ -77,17 +77,17 @@ module range_check #(
   logic [4:0]            newest_slot_now;
   logic [14:0]           first_depth;
   logic [4:0]            first_allowed;
+  logic                  newest_lap_now;
+  logic [31:0]           rule_ok;
+  logic [31:0]           written;
   logic [31:0]           row_ok;
   logic [31:0]           single_ok_next;
   logic [31:0]           pair_ok_next;
 
   logic [13:0]           newest_rows;
   logic [4:0]            window_slot;
-  logic                  window_lap;
   logic [31:0]           single_ok;
   logic [31:0]           pair_ok;
-  logic                  strip_check;
-  logic [SERVED_ROWS-1:0] strip_fault;
 
   logic [11:0]           cam_rows_last;
   logic                  x_inside;
@@ -166,11 +166,22 @@ module range_check #(
   assign first_depth = {newest_depth[13], newest_depth} - {3'b000, frame_rows} + 15'd1;
   assign first_allowed = !bound_closed || first_depth[14] ? 5'd0 : first_depth[13:5] != '0 ? 5'd31 : first_depth[4:0];
 
+  // A row is served only once the drain has written all of it. The drain
+  // stops before the read window, so the slot tags are final by E3.
+  assign newest_lap_now = snap_lap ^ (!snap_aged && snap_slot == 5'd0);
+
   always_comb begin
-    row_ok = '0;
+    rule_ok = '0;
+    written = '0;
     for (int d = 0; d < SERVED_ROWS; d++) begin
-      row_ok[d] = bound_valid && (snap_aged ? snap_valid[d] : snap_valid[d + 1]) && 5'(d) >= first_allowed;
+      logic [5:0] difference;
+      logic [4:0] slot;
+      difference = {1'b0, newest_slot_now} - 6'(d);
+      slot = difference[5] ? difference[4:0] + 5'(STRIP_ROWS) : difference[4:0];
+      rule_ok[d] = bound_valid && (snap_aged ? snap_valid[d] : snap_valid[d + 1]) && 5'(d) >= first_allowed;
+      written[d] = tag_complete[slot] && tag_lap[slot] == (newest_lap_now ^ difference[5]);
     end
+    row_ok = rule_ok & written;
     single_ok_next = row_ok;
     pair_ok_next = {row_ok[30:0], 1'b0} & row_ok;
   end
@@ -179,32 +190,16 @@ module range_check #(
     if (row_start) begin
       newest_rows <= newest_depth;
       window_slot <= newest_slot_now;
-      window_lap <= snap_lap ^ (!snap_aged && snap_slot == 5'd0);
       single_ok <= single_ok_next;
       pair_ok <= pair_ok_next;
     end
   end
 
-  // every served row must be complete in the strip
+  // once row R - 1 is 3,072 cycles old, every row that the rule serves must
+  // already be complete in the strip
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      strip_check <= 1'b0;
-    end else begin
-      strip_check <= row_start;
-    end
-  end
-
-  always_comb begin
-    for (int d = 0; d < SERVED_ROWS; d++) begin
-      logic [4:0] slot;
-      slot = 5'((int'(window_slot) - d + STRIP_ROWS) % STRIP_ROWS);
-      strip_fault[d] = single_ok[d] && !(tag_complete[slot] && tag_lap[slot] == (window_lap ^ (int'(window_slot) < d)));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (strip_check && !core_reset) begin
-      a_served_rows_written : assert (strip_fault == '0);
+    if (row_start && snap_aged && !core_reset) begin
+      a_served_rows_written : assert ((rule_ok & ~written) == '0);
     end
   end
 
