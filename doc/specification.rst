@@ -145,14 +145,15 @@ Units
    * - camera ingest
      - ``isp_ingest``
      - marker and length checks, running row count, packing of three pixels per
-       128-bit staging word with count, markers and row tag
+       128-bit staging word across row boundaries, with the lane count, the
+       row starts and the slot and lap of the first lane
    * - staging FIFO
      - ``staging_fifo``
      - two 256x128 macros used as one FIFO of 512 words, words alternating between them
    * - strip drain
      - ``strip_drain``
      - unpacks staging words and writes the even and odd macro of a row in the
-       same cycle, only outside read windows, and keeps the row tags
+       same cycle, only outside read windows, and keeps the slot tags
    * - strip buffer
      - ``strip_buffer``
      - ``STRIP_ROWS`` macro wrappers, each with its address and control registers placed beside the macro
@@ -215,12 +216,21 @@ Camera row r of the running row count is kept in slot q = r mod
 Because r never restarts with a frame, rows y and y + 1 of a frame, and the
 last row of one frame and the first of the next, always fall in different
 macros. Columns x and x + 1 differ in parity, so the four pixels of a 2x2
-window are read from four different macros. The drain keeps a tag for each
-slot with the frame count, the row number, and the complete and valid flags.
+window are read from four different macros. The drain keeps two tag bits for
+each slot: the lap of the row last started in the slot, (r div
+``STRIP_ROWS``) mod 2, and a complete flag that is set when that row's
+column 2,047 is written. The range check serves a row only if its slot is
+complete and holds the expected lap.
 
-FIFO word i is kept in staging macro i mod 2 at word i div 2. A word holds up
-to three pixels of one row (108 bits), the pixel count, the row and frame
-markers and the running row tag. The FIFO holds 512 words, or 1,536 pixels.
+FIFO word i is kept in staging macro i mod 2 at word (i div 2) mod 256. The
+packer fills the three 36-bit lanes of a word (108 bits) in arrival order
+across row boundaries, and closes a word early only at the 2,048th pixel of
+a row. A word also holds the number of lanes in use, a row start flag for
+each lane, and the slot and lap of the row of lane 0. The slots of the other
+lanes follow from their row start flags. Frame starts stay in the ingest and
+are not stored. The FIFO holds 512 words, or 1,536 pixels. Because the words
+are packed across rows, short rows at the legal pixel rate cannot fill it
+during a read window. Pixel path, Staging words gives the bit layout.
 
 The kit's memory models are typical-only. Every timing figure that involves a
 macro is an estimate, and the read path carries a 10% derate on the macro's
@@ -448,7 +458,8 @@ with a reset sees a clock edge.
 
 ``rst_n`` alone clears the core's control state and the counters, cuts the
 row being sent, discards the pose words up to the next ``pose_last``, returns
-the homography to the identity, clears the strip's row tags, and keeps the
+the homography to the identity, clears the complete flags of the strip's
+slots, and keeps the
 core's configuration copy. ``ring_rst_n`` alone returns the ring's
 configuration and the core's copy to their defaults, which give the identity
 warp and a zero border, and leaves the counters and the core's control state
@@ -750,6 +761,8 @@ Chapters
    interface
    arithmetic
    microarchitecture
+   units_pixel_path
+   units_coordinates
    units_ring
    integration
    design_review
