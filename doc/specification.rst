@@ -459,11 +459,10 @@ with a reset sees a clock edge.
 ``rst_n`` alone clears the core's control state and the counters, cuts the
 row being sent, discards the pose words up to the next ``pose_last``, returns
 the homography to the identity, clears the complete flags of the strip's
-slots, and keeps the
-core's configuration copy. ``ring_rst_n`` alone returns the ring's
-configuration and the core's copy to their defaults, which give the identity
-warp and a zero border, and leaves the counters and the core's control state
-alone. Each side of a handshake sees the other side's reset through a
+slots, and keeps the core's configuration copy. ``ring_rst_n`` alone returns
+the ring's configuration and the core's copy to their defaults, which give
+the identity warp and a zero border, and leaves the counters and the core's
+control state alone. Each side of a handshake sees the other side's reset through a
 synchronizer and returns to idle, and a transfer cut by a reset is dropped on
 both sides. No port accepts a transfer while the logic behind it is in reset.
 
