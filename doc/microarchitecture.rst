@@ -114,13 +114,39 @@ Signals between units
    * - signal
      - from, to
      - meaning
+   * - ``line_accepted``, ``line_frame``
+     - ``comp_port`` to ``coord_gen``, ``range_check``
+     - one-cycle pulse at E2 for each accepted line start, and its
+       ``comp_frame_start`` value
    * - ``row_start``, ``row_frame``
      - ``comp_port`` to ``coord_gen``, ``range_check``
-     - one-cycle pulse at E3 for each accepted line start, and its
-       ``comp_frame_start`` value
+     - the same pulse and value one edge later, at E3
    * - ``row_active``
      - ``comp_port`` to ``ring_sync``
-     - from E0 of an accepted line start until the last pixel leaves
+     - from the cycle after E0 of an accepted line start until E2064, the
+       edge that samples the last pixel
+   * - ``read_window``
+     - ``comp_port`` to ``strip_drain``
+     - from E1 to E2054 of an accepted line start, no strip writes
+   * - ``tag_lap``, ``tag_complete``
+     - ``strip_drain`` to ``range_check``
+     - lap and complete flag of each slot, final from E2 and read in the
+       cycle before E4
+   * - ``slice_deadline``
+     - ``coord_gen`` to ``slice_setup``
+     - high in the cycle after E2 of the line start that is the deadline of
+       a slice, so a pose completed at E3 or later waits
+   * - ``slice_switch``
+     - ``coord_gen`` to ``slice_setup``
+     - high in the cycle before a switch edge whose prepared row starts a
+       slice, and while ``core_reset`` is asserted
+   * - ``h00``, ``h01``, ``h02``, ``h10``, ``h11``, ``h12``, ``h20``,
+       ``h21``, ``h22``
+     - ``slice_setup`` to ``coord_gen``
+     - the active homography (40 bits for the first six, 48 for ``h20`` and
+       ``h21``, 32 for ``h22``, formats in Arithmetic), loaded only at a
+       switch edge at which a setup has finished, and the identity after a
+       core reset
    * - ``coord_valid``
      - ``coord_gen`` to ``range_check``
      - high for 2,048 consecutive cycles from E4, once per ``row_start``
