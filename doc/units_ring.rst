@@ -183,8 +183,16 @@ after it.
 Crossings
 ---------
 
-Every signal between ``clk`` and ``ring_clk`` is listed here. ``test_mode``
-and ``scan_en`` are static in functional mode.
+Every signal between ``clk`` and ``ring_clk`` is listed here, with the paths
+on which the asserting edge of a reset pin reaches a register other than a
+synchronizer. ``test_mode`` and ``scan_en`` are static in functional mode.
+
+A register behind ``port_block`` or ``ring_block`` can go metastable when the
+pin falls close to a clock edge. It feeds only state that the delayed reset
+of its domain clears or overwrites two edges later, before a status snapshot
+or the core's configuration copy can take it. Only ``comp_pixel_valid``
+itself can show such a value, in the one cycle after an edge that meets the
+assertion of ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +206,15 @@ and ``scan_en`` are static in functional mode.
    * - ``ring_rst_n``
      - ``u_cfg_rst_sync``, ``u_ring_rst_sync``
      - reset
+   * - ``rst_n``, through ``port_block``
+     - D inputs of ``u_ingest.valid_in``, ``u_comp.line_in`` and
+       ``u_comp.valid_out``
+     - immediate port block, cleared after it by ``core_reset``
+   * - ``ring_rst_n``, through ``ring_block``
+     - D inputs of ``u_ring.frame``, ``u_ring.configuration``,
+       ``u_ring.update_pending`` and ``u_ring.transfer_current``
+     - immediate block of the host operations, overwritten after it by
+       ``ring_reset``
    * - ``u_ring_sync.config_request`` (``ring_clk``)
      - ``u_ring_sync.u_config_request_sync`` (``clk``)
      - synchronizer
