@@ -51,6 +51,21 @@ from = ["u_ring_sync.status_hold"]
 to = ["u_ring.status_copy"]
 reason = "the core holds the status word still from before the request until the acknowledge returns, and the ring loads it only on the synchronized request"
 
+# the immediate reset synchronizer outputs that block the ports
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ingest.valid_in", "u_comp.line_in", "u_comp.valid_out"]
+modes = ["func"]
+reason = "port_block, the output of u_core_rst_sync, clears the D inputs of these port registers from the assertion of rst_n, as the specification requires of the ports; a register that goes metastable there feeds only state that core_reset clears two clk edges later, before a status snapshot or the configuration copy can take it"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring.frame", "u_ring.configuration", "u_ring.update_pending", "u_ring.transfer_current"]
+modes = ["func"]
+reason = "ring_block, the output of u_ring_rst_sync, stops the host operations from the first ring_clk edge that samples ring_rst_n low; ring_reset overwrites all four registers two edges later, ring_out is undefined while the pin is low, and cfg_reset holds the core side, so the core never loads a snapshot taken in between"
+
 # the reset pins in functional mode
 [[crossing]]
 scheme = "reset"
