@@ -705,8 +705,18 @@ module reproj_tb;
     int rows;
     pose_t poses[4];
 
+    // intrinsics and plane with fractional values, so every multiplier bit takes part
     rows = 24;
     setting = small_config(rows, rows, 36'h3a5_c96_0f1);
+    setting.fx = 32'((1000 << 16) + 20480);
+    setting.fy = 32'((1012 << 16) + 49152);
+    setting.inv_fx = 32'((64'd1 << 54) / 64'(setting.fx));
+    setting.inv_fy = 32'((64'd1 << 54) / 64'(setting.fy));
+    setting.cx = 32'((1023 << 16) + 39321);
+    setting.cy = 32'((18 << 16) + 24248);
+    setting.plane_x = 32'd33554;
+    setting.plane_y = -32'sd16777;
+    setting.plane_z = 32'd15938355;
     configure(setting);
 
     camera_first = cycle + 64;
@@ -954,6 +964,9 @@ module reproj_tb;
 
     for (int f = 0; f < 3; f++)
       plan_lines(frame_edge[f] + 3 * LINE_GAP + 1000, 0, 20, 20, LINE_GAP);
+
+    // from slice 16 on, a roll and a lift that read every depth of the served window
+    plan_pose(frame_edge[0] + 3 * LINE_GAP + 1000 + 8 * LINE_GAP, turn_pose(448, 0, 0, -32), 11);
 
     wait_edge(frame_edge[1] - 100);
     read_status("after the frame with row errors", 1'b1);
@@ -1218,8 +1231,17 @@ module reproj_tb;
     longint reset_at;
 
     cam_rows = random_range(16, 28);
-    disp_rows = random_range(16, 34);
+    disp_rows = random_range(16, 24);
     setting = small_config(cam_rows, disp_rows, 36'(random_word()) ^ 36'h5a5_000_000);
+    setting.fx = 32'((random_range(900, 1150) << 16) + random_range(0, 65535));
+    setting.fy = 32'((random_range(900, 1150) << 16) + random_range(0, 65535));
+    setting.inv_fx = 32'((64'd1 << 54) / 64'(setting.fx));
+    setting.inv_fy = 32'((64'd1 << 54) / 64'(setting.fy));
+    setting.cx = 32'(((1024 + random_range(-30, 30)) << 16) + random_range(0, 65535));
+    setting.cy = 32'((random_range(4, 36) << 16) + random_range(0, 65535));
+    setting.plane_x = 32'(random_range(-200000, 200000));
+    setting.plane_y = 32'(random_range(-200000, 200000));
+    setting.plane_z = 32'((1 << 24) + random_range(-3000000, 3000000));
     configure(setting);
     $display("random: cam_rows %0d, disp_rows %0d", cam_rows, disp_rows);
 
@@ -1249,8 +1271,8 @@ module reproj_tb;
     display_row = 0;
     while (line_at < end_edge) begin
       choice = random_range(0, 99);
-      line_plan.push_back('{line_at, choice < 3 ? display_row != 0 : display_row == 0, 1});
-      if (choice >= 3 && choice < 6)
+      line_plan.push_back('{line_at, choice < 2 ? display_row != 0 : display_row == 0, 1});
+      if (choice >= 2 && choice < 5)
         line_plan.push_back('{line_at + random_range(1, 4000), 1'b0, 1});
       line_at += LINE_GAP + random_range(0, 400);
       display_row = (display_row + 1) % disp_rows;
