@@ -78,6 +78,8 @@ module range_check #(
   logic [14:0]           first_depth;
   logic [4:0]            first_allowed;
   logic                  newest_lap_now;
+  logic [31:0]           complete_by_slot;
+  logic [31:0]           lap_by_slot;
   logic [31:0]           rule_ok;
   logic [31:0]           written;
   logic [31:0]           row_ok;
@@ -170,6 +172,10 @@ module range_check #(
   // stops before the read window, so the slot tags are final by E3.
   assign newest_lap_now = snap_lap ^ (!snap_aged && snap_slot == 5'd0);
 
+  // slot codes past the strip read as never written
+  assign complete_by_slot = 32'(tag_complete);
+  assign lap_by_slot = 32'(tag_lap);
+
   always_comb begin
     rule_ok = '0;
     written = '0;
@@ -179,7 +185,7 @@ module range_check #(
       difference = {1'b0, newest_slot_now} - 6'(d);
       slot = difference[5] ? difference[4:0] + 5'(STRIP_ROWS) : difference[4:0];
       rule_ok[d] = bound_valid && (snap_aged ? snap_valid[d] : snap_valid[d + 1]) && 5'(d) >= first_allowed;
-      written[d] = tag_complete[slot] && tag_lap[slot] == (newest_lap_now ^ difference[5]);
+      written[d] = complete_by_slot[slot] && lap_by_slot[slot] == (newest_lap_now ^ difference[5]);
     end
     row_ok = rule_ok & written;
     single_ok_next = row_ok;

@@ -101,13 +101,14 @@ module strip_drain #(
   assign arriving.lap = {second_lap ^ (read_word[112] && second_slot == LAST_SLOT), second_lap, read_word[118]};
 
   // pixel a always sits at an even column, b is the next pixel in the stream
-  assign a_pixel = head.pixel[position];
-  assign a_start = head.start[position];
-  assign a_slot = head.slot[position];
-  assign a_lap = head.lap[position];
+  // a word has three lanes, so lane code 3 never occurs and reads lane 2
+  assign a_pixel = position == 2'd0 ? head.pixel[0] : position == 2'd1 ? head.pixel[1] : head.pixel[2];
+  assign a_start = position == 2'd0 ? head.start[0] : position == 2'd1 ? head.start[1] : head.start[2];
+  assign a_slot = position == 2'd0 ? head.slot[0] : position == 2'd1 ? head.slot[1] : head.slot[2];
+  assign a_lap = position == 2'd0 ? head.lap[0] : position == 2'd1 ? head.lap[1] : head.lap[2];
   assign b_in_head = 3'(position) + 3'd1 < 3'(head.count);
-  assign b_pixel = b_in_head ? head.pixel[position + 2'd1] : next.pixel[0];
-  assign b_start = b_in_head ? head.start[position + 2'd1] : next.start[0];
+  assign b_pixel = !b_in_head ? next.pixel[0] : position == 2'd0 ? head.pixel[1] : head.pixel[2];
+  assign b_start = !b_in_head ? next.start[0] : position == 2'd0 ? head.start[1] : head.start[2];
   assign b_ready = b_in_head || next_valid;
 
   // An odd-length row leaves its last pixel waiting for the next word, which
