@@ -125,7 +125,8 @@ simulation.
      - covers
      - time (s)
    * - ``+test=workload``
-     - ring loaded first (24 camera rows, 24 display rows), two camera frames
+     - ring loaded first (24 camera rows, 24 display rows, focal lengths,
+       principal point and plane with fractional values), two camera frames
        at one pixel every two cycles, 48 line starts 4,096 cycles apart, a
        pose with roll, tilt and sub-pixel shift for every slice
      - every pixel, status at the end. Prints ``FIGURE line_latency_cycles``
@@ -175,7 +176,9 @@ simulation.
      - 1.4
    * - ``+test=camera_errors``
      - a short row, a row of 2,050 pixels and ten rows of two pixels in one
-       frame, four rows at one pixel per cycle in the next, then clean rows
+       frame, four rows at one pixel per cycle in the next, then clean rows,
+       read from slice 16 on through a rolled pose that reaches every depth
+       of the served window
      - invalid rows give border, counters after the first frame, dropped
        pixels after the overrun, exact pixels again in the third frame
      - length errors, back-to-back rows and staging overflow
@@ -217,20 +220,27 @@ simulation.
        configuration transfer and across the status transfers, and the
        line start 25 cycles after the first edge out of reset
      - 1.5
-   * - ``+test=random +seed=1``, ``+seed=3``, ``+seed=4``
-     - random heights, camera rows now and then short or long with random
-       gaps, line starts with random gaps, some early and some with a wrong
-       frame flag, ten poses at random times, a few with ``pose_last``
-       misplaced, and one reset (``rst_n`` for seed 1, ``ring_rst_n`` for
-       seed 3, both for seed 4) followed by a line start and a pose
+   * - ``+test=random +seed=1``, ``+seed=3``, ``+seed=5``
+     - random intrinsics and plane, camera heights of 16 to 28 rows and
+       display heights of 16 to 24, camera rows now and then short or long
+       with random gaps, line starts with random gaps, some early and some
+       with a wrong frame flag, ten poses at random times, a few with
+       ``pose_last`` misplaced, and one reset (``ring_rst_n`` for seed 1,
+       ``rst_n`` for seed 3, both for seed 5) followed by a pose, and by a
+       line start after ``rst_n``
      - every pixel, ``pose_ready``, status at the end
      - combinations that the directed runs do not reach
-     - 1.0, 1.1, 0.8
+     - 0.6, 0.9, 0.8
 
 Each run was also tried against hand-made mutants of the RTL (a missing
 clamp, a load during a row or a setup, a missing deadline, a wrong gap or
 serving age, a missing count, a wrong rounding constant, drain writes during
-a read window). Every one fails at least one run.
+a read window, a stuck multiplier operand bit, a stuck configuration bit).
+Every one fails at least one run. Sign-off's mutant check, run on this set,
+caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The
+survivor sets the coordinate generator's issue column to 4 instead of 0,
+which only lowers the divide's valid flag on the last four samples of a row,
+and no port shows it.
 
 Four-state check
 ----------------

@@ -645,10 +645,18 @@ module reproj_tb;
     pose_plan.push_back('{final_edge, words[11], 1'b1});
   endfunction
 
+  // a pose that waits for a switch after the last line start is left waiting
   task automatic wait_traffic_done();
+    longint limit;
     while (camera_plan.size() > 0 || camera_active || line_plan.size() > 0 || line_hold > 0 ||
-           pose_plan.size() > 0 || expected_rows.size() > 0)
+           expected_rows.size() > 0)
       @(posedge clk);
+    limit = cycle + 2 * LINE_GAP;
+    while (pose_plan.size() > 0 && cycle < limit)
+      @(posedge clk);
+    if (pose_plan.size() > 0 && pose_ready !== 1'b0)
+      report("pose words left with pose_ready high");
+    pose_plan.delete();
     wait_cycles(40);
   endtask
 
@@ -1229,16 +1237,28 @@ module reproj_tb;
     int choice;
     int frames;
     longint reset_at;
+    longint at;
+    int draw;
+    int roll;
+    int tilt;
+    int shift_x;
+    int shift_y;
+    int last_at;
 
     cam_rows = random_range(16, 28);
     disp_rows = random_range(16, 24);
     setting = small_config(cam_rows, disp_rows, 36'(random_word()) ^ 36'h5a5_000_000);
-    setting.fx = 32'((random_range(900, 1150) << 16) + random_range(0, 65535));
-    setting.fy = 32'((random_range(900, 1150) << 16) + random_range(0, 65535));
+    // one draw per statement, because argument order differs between simulators
+    draw = random_range(900, 1150);
+    setting.fx = 32'((draw << 16) + random_range(0, 65535));
+    draw = random_range(900, 1150);
+    setting.fy = 32'((draw << 16) + random_range(0, 65535));
     setting.inv_fx = 32'((64'd1 << 54) / 64'(setting.fx));
     setting.inv_fy = 32'((64'd1 << 54) / 64'(setting.fy));
-    setting.cx = 32'(((1024 + random_range(-30, 30)) << 16) + random_range(0, 65535));
-    setting.cy = 32'((random_range(4, 36) << 16) + random_range(0, 65535));
+    draw = random_range(-30, 30);
+    setting.cx = 32'(((1024 + draw) << 16) + random_range(0, 65535));
+    draw = random_range(4, 36);
+    setting.cy = 32'((draw << 16) + random_range(0, 65535));
     setting.plane_x = 32'(random_range(-200000, 200000));
     setting.plane_y = 32'(random_range(-200000, 200000));
     setting.plane_z = 32'((1 << 24) + random_range(-3000000, 3000000));
@@ -1280,10 +1300,14 @@ module reproj_tb;
 
     // poses
     for (int p = 0; p < 10; p++) begin
-      longint at;
-      at = cycle + 100 + longint'(random_range(0, 42)) * LINE_GAP + random_range(0, LINE_GAP);
-      plan_pose(at, turn_pose(random_range(-40, 40), random_range(-10, 10), random_range(-12, 12),
-                              random_range(-12, 0)), random_range(0, 19) == 0 ? random_range(0, 10) : 11);
+      at = cycle + 100 + longint'(random_range(0, 38)) * LINE_GAP;
+      at += random_range(0, LINE_GAP);
+      roll = random_range(-40, 40);
+      tilt = random_range(-10, 10);
+      shift_x = random_range(-12, 12);
+      shift_y = random_range(-12, 0);
+      last_at = random_range(0, 19) == 0 ? random_range(0, 10) : 11;
+      plan_pose(at, turn_pose(roll, tilt, shift_x, shift_y), last_at);
     end
     pose_plan.sort() with (item.edge_at);
 
@@ -1309,10 +1333,14 @@ module reproj_tb;
     endcase
 
     if (frames == 0) begin
-      line_plan.push_back('{cycle + random_range(2, 40), random_range(0, 1) == 1, 1});
+      at = cycle + random_range(2, 40);
+      line_plan.push_back('{at, random_range(0, 1) == 1, 1});
       line_plan.sort() with (item.edge_at);
     end
-    plan_pose(cycle + random_range(1, 8), shift_pose(random_range(-8, 8), random_range(-8, 0)), 11);
+    at = cycle + random_range(1, 8);
+    shift_x = random_range(-8, 8);
+    shift_y = random_range(-8, 0);
+    plan_pose(at, shift_pose(shift_x, shift_y), 11);
     pose_plan.sort() with (item.edge_at);
     if (frames != 0)
       configure(setting);
