@@ -70,7 +70,8 @@
       "+test=config_update",
       "+test=reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=3",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
