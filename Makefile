@@ -21,7 +21,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early
