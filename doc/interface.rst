@@ -128,7 +128,9 @@ A domain is in reset at every edge of its clock that samples its reset pin
 low, and at the first four edges that sample the pin high after that (two
 synchronizer flops and two plain flops). Calling the edges that sample the pin
 high after a reset R1, R2 and so on, R5 is the first edge at which the domain
-accepts a transfer. For the core domain the pin is ``rst_n``. For the ring
+accepts a transfer on its inputs that need no handshake (camera pixels, line
+starts and ring operations). The pose port, whose ready is registered, takes
+its first word at R6. For the core domain the pin is ``rst_n``. For the ring
 domain it is ``ring_rst_n``, and ``ring_rst_n`` also resets the core's
 configuration copy at ``clk`` edges counted in the same way.
 
