@@ -16,8 +16,14 @@ set core_utilization 0.52
 set core_aspect 1.3
 # derived from the netlist while empty, frozen as {width height} at RTL freeze
 set core_size {}
-set die_margin 1.08
+# puts the M4 pins of the south macros, flush with the core edge, on the M4
+# tracks (offset and pitch below)
+set die_margin 1.088
+set pin_track_m4 {0.012 0.048}
 set pin_channel 16.0
+# wide-metal spacing on M4, which the macros' full obstructions need where
+# two groups stand back to back
+set macro_spacing 0.072
 set macro_halo_x 1.0
 set macro_halo_y 2.0
 set pin_layer_hor M4
@@ -55,3 +61,20 @@ set place_density 0.62
 set register_margin 4.0
 set setup_margin 100
 set repair_slvt 0
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_lead 50
+set macro_tap_window 100
+set macro_tap_tries 12
+set cts_setup_margin 65
+set cts_hold_margin 5
+
+# routing
+set route_setup_margin 25
+set route_hold_margin 3
+set route_slack_floor -20
+set filler_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

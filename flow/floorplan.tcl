@@ -18,6 +18,10 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -70,30 +74,60 @@ if {[llength $core_size] == 2} {
 }
 set core_width [snap $core_width $site_width]
 set core_height [snap $core_height $row_height]
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
+
+# height of a macro's clock pin above its origin in R0, where all its signal
+# pins lie on one M4 pitch
+proc pin_height {master} {
+  set box [[$master findMTerm clk] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+# distance by which a macro at y must come down to put its M4 pins on tracks
+proc off_track {y master flipped} {
+  lassign $::pin_track_m4 offset pitch
+  set pin [pin_height $master]
+  if {$flipped} {
+    set pin [expr {[$master getHeight] / 1000.0 - $pin}]
+  }
+  set error [expr {fmod($y + $pin - $offset, $pitch)}]
+  if {$error < 0} {
+    set error [expr {$error + $pitch}]
+  }
+  return [expr {round($error * 1000) % round($pitch * 1000) / 1000.0}]
+}
+
+# The macro rows are flush with the core edge that lies die_margin inside the
+# die. The rows of cells start on the last boundary before it where two sites
+# meet three M1 tracks and rows meet the M2 tracks, and the north row comes
+# down from the top row by as little as puts its pins on the M4 tracks. The
+# die then ends die_margin above the north macros.
+if {[off_track $die_margin $strip_master_obj 1] > 1e-6} {
+  error "die_margin $die_margin leaves the south macros' pins off the M4 tracks"
+}
+set core_left [snap_down $die_margin [expr {2 * $site_width}]]
+set core_bottom [snap_down $die_margin $row_height]
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set north_y [expr {$core_top - $strip_height}]
+set north_y [expr {$north_y - [off_track $north_y $strip_master_obj 0]}]
+set south_y $die_margin
+set die_width [expr {$core_right + $core_left}]
+set die_height [expr {$north_y + $strip_height + $die_margin}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+  -core_area [list $core_left $core_bottom $core_right $core_top]
 source $tech_dir/tracks.tcl
 source $tech_dir/settings.tcl
 source $tech_dir/layers.tcl
-puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
-  $core_width $core_height $cell_area $macro_area \
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set core_left $die_margin
-set core_bottom $die_margin
-set core_right [expr {$die_margin + $core_width}]
-set core_top [expr {$die_margin + $core_height}]
-
 # strip rows: slot group g holds macros 2g and 2g+1, groups 0 to 4 north and 5 to 9 south
-set strip_pitch [snap_up $strip_width $site_width]
+set strip_pitch [snap_up [expr {$strip_width + $macro_spacing}] $site_width]
 set channel [snap_up $pin_channel $site_width]
 set group_width [expr {2 * $strip_pitch + $channel}]
 set row_left [snap [expr {$core_left + ($core_width - 5 * $group_width) / 2}] $site_width]
-set north_y [expr {$core_top - $strip_height}]
-set south_y $core_bottom
 foreach inst $strip_macros {
   if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
     error "no bank index in [$inst getName]"
@@ -120,9 +154,10 @@ foreach inst $strip_macros {
 set staging_master_obj [$db findMaster $staging_master]
 set staging_width [expr {[$staging_master_obj getWidth] / 1000.0}]
 set staging_height [expr {[$staging_master_obj getHeight] / 1000.0}]
-set spine_bottom [expr {$core_bottom + $strip_height}]
+set spine_bottom [expr {$south_y + $strip_height}]
 set spine_top $north_y
 set staging_y [snap [expr {($spine_bottom + $spine_top - $staging_height) / 2}] $row_height]
+set staging_y [expr {$staging_y - [off_track $staging_y $staging_master_obj 0]}]
 foreach inst $staging_macros {
   if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
     error "no bank index in [$inst getName]"

@@ -19,6 +19,7 @@ COLOURS = {
     "buffer": (120, 100, 200),
     "tap": (190, 190, 190),
     "region": (150, 40, 150),
+    "clock": (0, 0, 0),
     "VDD": (200, 40, 40),
     "VSS": (40, 40, 200),
     "port": (0, 0, 0),
@@ -40,7 +41,7 @@ def lef_sizes(platform):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "straps": [], "regions": []}
+    design = {"components": [], "pins": [], "straps": [], "regions": [], "clock_wires": []}
     section = None
     statement = ""
     with open(path) as def_file:
@@ -48,7 +49,7 @@ def read_def(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "REGIONS"):
+            if words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "REGIONS", "NETS"):
                 section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -80,6 +81,11 @@ def read_def(path):
                 match = re.search(r"- (\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
                 if match:
                     design["pins"].append(match.groups())
+            elif section == "NETS":
+                # wires of the clock trees, as segments between two points
+                if re.match(r"\s*- (clknet_|macro_clock_)", statement):
+                    for x1, y1, x2, y2 in re.findall(r"\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", statement):
+                        design["clock_wires"].append((x1, y1, x2, y2))
             elif section == "REGIONS":
                 numbers = [float(value) for value in re.findall(r"\( (-?\d+) (-?\d+) \)", statement) for value in value]
                 if len(numbers) == 4:
@@ -144,6 +150,8 @@ def main(def_path, png_path):
         edge = x if orient in ("N", "FS") else x + size_x - 1.0
         box(edge, y, edge + 1.0, y + size_y, COLOURS["pin_edge"])
     for master, x, y, size_x, size_y in cells:
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         if master.startswith("TAPCELL"):
             kind = "tap"
         elif re.match(r"(SDF|DFF|ICG)", master):
@@ -164,6 +172,12 @@ def main(def_path, png_path):
         y2 = y1 if y2 == "*" else float(y2) / units
         colour = COLOURS.get(net, COLOURS["VDD"])
         box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half, colour, 0.35)
+    for x1, y1, x2, y2 in design["clock_wires"]:
+        x1 = float(x1) / units
+        y1 = float(y1) / units
+        x2 = x1 if x2 == "*" else float(x2) / units
+        y2 = y1 if y2 == "*" else float(y2) / units
+        box(min(x1, x2), min(y1, y2), max(x1, x2) + 0.5, max(y1, y2) + 0.5, COLOURS["clock"])
     for name, layer, lx, ly, ux, uy, x, y in design["pins"]:
         x = float(x) / units
         y = float(y) / units

@@ -8,7 +8,8 @@ set ::scan_pins_free 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-# electrical repair
+# a buffer at every port, then electrical repair
+buffer_ports
 repair_design
 
 detailed_placement
