@@ -286,6 +286,7 @@ package reproj_model_pkg;
     status_t st;
     bit [7:0] exact;
     int status_stable;
+    longint misses_open_until;
 
     // camera side
     camera_row slots[CAMERA_SLOTS];
@@ -563,6 +564,7 @@ package reproj_model_pkg;
     function void clear_core();
       st = '0;
       status_stable = 0;
+      misses_open_until = 0;
       rows_started = 0;
       rows_ended = 0;
       frames_started = 0;
@@ -615,7 +617,12 @@ package reproj_model_pkg;
       else
         ring_core_high_run = 0;
 
-      status_stable++;
+      // The model adds a row's misses at E0, but the core counts them up to
+      // the row's last pixel, so the settle time starts only there.
+      if (cycle < misses_open_until)
+        status_stable = 0;
+      else
+        status_stable++;
 
       if (core_free())
         free_ring_edges++;
@@ -1076,6 +1083,8 @@ package reproj_model_pkg;
       if (!misses_known)
         exact[MISS] = 0;
       count(MISS, row.misses);
+      if (row.misses != 0 || !misses_known)
+        misses_open_until = cycle + LINE_LATENCY + COLUMNS;
     endfunction
 
   endclass
