@@ -189,14 +189,15 @@ simulation.
        ``ring_rst_n`` between two rows of running traffic with R5 of the
        core's copy at E0 of the next line start, line starts 4,095 and 4,096
        cycles after an accepted one, updates that come with a shift and with a
-       capture, then ``comp_line_start`` and ``pose_valid`` held for 70,000
-       cycles
+       capture, ``comp_line_start`` and ``pose_valid`` held for 70,000
+       cycles, then ``ring_rst_n`` in the middle of a display row
      - ``ring_out`` bit by bit, the core's copy through border rows, all
        counters, saturation of ``ignored_line_starts`` and
-       ``discarded_pose_words``
+       ``discarded_pose_words``, the row cut by ``ring_rst_n`` left
+       unpredicted and every later row predicted
      - the ring map and its priorities, host operations in reset,
-       ``ring_rst_n`` alone in mid-traffic, the line-start spacing, saturating
-       counters
+       ``ring_rst_n`` alone in mid-traffic and during a row, the line-start
+       spacing, saturating counters
      - 0.9
    * - ``+test=config_update``
      - an update written while ``rst_n`` is low, updates on each of the first
@@ -260,7 +261,9 @@ What is not checked
 
 The model marks a value unknown where the ports leave it open, and the runs
 are arranged so that this happens only around the staging overrun, whose
-dropped pixels are checked only as a non-zero count. A ``ring_rst_n`` that
-overlaps a row is placed between rows, because such a row is undefined.
+dropped pixels are checked only as a non-zero count. A row that overlaps
+``ring_rst_n`` is undefined, so the random runs place that reset between
+rows. The one in the ring run that cuts a row leaves the row and, from then
+on, ``miss_count`` unchecked.
 ``dropped_pixels``, ``invalid_rows`` and ``miss_count`` are not driven to
 their limits. Scan is not exercised here.

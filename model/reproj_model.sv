@@ -715,6 +715,7 @@ package reproj_model_pkg;
       if (cfg_reset) begin
         core_cfg_known = 0;
         cfg_candidates.delete();
+        undefine_running();
       end else if (cfg_high_run == RESET_EDGES + 1) begin
         core_cfg = default_config();
         core_cfg_known = 1;
@@ -769,6 +770,23 @@ package reproj_model_pkg;
 
       while (in_flight.size() != 0 && in_flight[0].line_cycle + LATENCY_MAX + COLUMNS < cycle)
         void'(in_flight.pop_front());
+    endfunction
+
+    // rows and setups that run while the core's copy is reset have undefined results
+    function void undefine_running();
+      foreach (in_flight[i]) begin
+        if (cycle > in_flight[i].line_cycle + LINE_LATENCY + COLUMNS)
+          continue;
+        for (int u = 0; u < COLUMNS; u++)
+          in_flight[i].known[u] = 0;
+        if (!in_flight[i].sync_error) begin
+          exact[MISS] = 0;
+          if (misses_open_until < in_flight[i].line_cycle + LINE_LATENCY + COLUMNS)
+            misses_open_until = in_flight[i].line_cycle + LINE_LATENCY + COLUMNS;
+        end
+      end
+      if (unswitched && cycle < setup_busy_until)
+        unswitched_sure = 0;
     endfunction
 
     // configuration transfer

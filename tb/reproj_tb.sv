@@ -995,6 +995,7 @@ module reproj_tb;
     longint camera_first;
     longint display_first;
     longint line_at;
+    longint unknown_before;
 
     read_status("after reset", 1'b1);
 
@@ -1078,6 +1079,25 @@ module reproj_tb;
       pose_plan.push_back('{cycle + 10, 32'(i), 1'b0});
     wait_traffic_done();
     read_status("after saturating line starts and pose words", 1'b1);
+
+    // ring_rst_n in the middle of a row, which leaves that row undefined and
+    // the later rows on the defaults; the miss count is unknown from here on
+    camera_first = cycle + 64;
+    display_first = camera_first + 3 * LINE_GAP + 1000;
+    void'(plan_camera_frames(camera_first, 2, 20));
+    plan_lines(display_first, 0, 30, 20, LINE_GAP);
+    wait_edge(line_edge(display_first, 3) + 1000);
+    unknown_before = pixels_unknown;
+    #(period_ns * 0.3);
+    ring_reset(64.0 * period_ns);
+    wait_edge(line_edge(display_first, 4));
+    if (pixels_unknown == unknown_before)
+      report("the row cut by ring_rst_n was predicted");
+    unknown_before = pixels_unknown;
+    wait_traffic_done();
+    if (pixels_unknown != unknown_before)
+      report($sformatf("%0d pixels after the row cut by ring_rst_n were not predicted",
+                       pixels_unknown - unknown_before));
   endtask
 
   // configuration updates
