@@ -190,11 +190,14 @@ simulation.
        core's copy at E0 of the next line start, line starts 4,095 and 4,096
        cycles after an accepted one, updates that come with a shift and with a
        capture, ``comp_line_start`` and ``pose_valid`` held for 70,000
-       cycles, then ``ring_rst_n`` in the middle of a display row
+       cycles, then ``ring_rst_n`` in the middle of a display row, and a
+       new ``disp_rows`` whose transfer meets the line start of the last row
+       of a frame
      - ``ring_out`` bit by bit, the core's copy through border rows, all
        counters, saturation of ``ignored_line_starts`` and
-       ``discarded_pose_words``, the row cut by ``ring_rst_n`` left
-       unpredicted and every later row predicted
+       ``discarded_pose_words``. The row cut by ``ring_rst_n``, the row
+       started during the transfer and the frame start after it are left
+       unpredicted, and every other row is predicted.
      - the ring map and its priorities, host operations in reset,
        ``ring_rst_n`` alone in mid-traffic and during a row, the line-start
        spacing, saturating counters
@@ -264,6 +267,10 @@ are arranged so that this happens only around the staging overrun, whose
 dropped pixels are checked only as a non-zero count. A row that overlaps
 ``ring_rst_n`` is undefined, so the random runs place that reset between
 rows. The one in the ring run that cuts a row leaves the row and, from then
-on, ``miss_count`` unchecked.
+on, ``miss_count`` unchecked. A counter that the model cannot follow through
+one event stays unchecked until the next ``rst_n``, because its value
+accumulates. The rows are predicted again from the line start after the
+first one at which every ``disp_rows`` that the core's copy may hold prepares
+the same next row.
 ``dropped_pixels``, ``invalid_rows`` and ``miss_count`` are not driven to
 their limits. Scan is not exercised here.

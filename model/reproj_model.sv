@@ -82,7 +82,6 @@ package reproj_model_pkg;
   // field masks over the configuration
   localparam bit [CONFIG_BITS-1:0] MASK_GEOMETRY = {60'd0, {288{1'b1}}};
   localparam bit [CONFIG_BITS-1:0] MASK_CAM_ROWS = {48'd0, 12'hfff, 288'd0};
-  localparam bit [CONFIG_BITS-1:0] MASK_DISP_ROWS = {36'd0, 12'hfff, 300'd0};
   localparam bit [CONFIG_BITS-1:0] MASK_BORDER = {36'hfffffffff, 312'd0};
 
   function automatic config_t default_config();
@@ -301,12 +300,16 @@ package reproj_model_pkg;
     // display side
     bit [11:0] display_v;
     int prepared_row;
+    int prepared_options[$];
     longint prepared_ready;
     bit begin_pending;
     longint begin_cycle;
     bit deadline_pending;
     longint deadline_cycle;
+    bit deadline_nominal;
+    bit deadline_certain;
     bit deadline_passed;
+    bit deadline_sure;
     bit line_seen;
     longint last_line_cycle;
     int bound_frame;
@@ -319,7 +322,9 @@ package reproj_model_pkg;
     int word_count;
     bit discarding;
     bit waiting;
+    bit waiting_sure;
     pose_t waiting_pose;
+    bit setup_sure;
     bit unswitched;
     longint setup_start;
     homography_t unswitched_h;
@@ -576,16 +581,20 @@ package reproj_model_pkg;
         slots[i].index = -1;
       display_v = 12'hfff;
       prepared_row = 0;
+      prepared_options = '{0};
       prepared_ready = 0;
       begin_pending = 0;
       deadline_pending = 0;
       deadline_passed = 0;
+      deadline_sure = 1;
       line_seen = 0;
       bound_frame = -1;
       row_busy_until = 0;
       word_count = 0;
       discarding = 1;
       waiting = 0;
+      waiting_sure = 1;
+      setup_sure = 1;
       unswitched = 0;
       current_h = identity_homography();
       setup_busy_until = 0;
@@ -682,7 +691,7 @@ package reproj_model_pkg;
       ready_expected = pose_ready_expected() && rst_n;
       if (!rst_n && pose_ready !== 1'b0)
         fail("pose_ready high while rst_n is asserted");
-      else if (rst_n && core_reset_ok && pose_ready !== ready_expected)
+      else if (rst_n && core_reset_ok && waiting_sure && pose_ready !== ready_expected)
         fail($sformatf("pose_ready is %0d, expected %0d", pose_ready, ready_expected));
 
       // core reset
@@ -739,10 +748,14 @@ package reproj_model_pkg;
         exact = core_reset_ok ? 8'hff : 8'h00;
         seq_sure = core_reset_ok;
         h_sure = core_reset_ok;
+        deadline_sure = core_reset_ok;
+        waiting_sure = core_reset_ok;
+        setup_sure = core_reset_ok;
         status_stable = 0;
         begin_pending = 1;
         begin_cycle = cycle;
         prepared_row = 0;
+        prepared_options = '{0};
         prepared_ready = cycle + PREPARE_CYCLES;
       end
 
@@ -750,13 +763,15 @@ package reproj_model_pkg;
 
       if (deadline_pending && cycle == deadline_cycle) begin
         deadline_pending = 0;
-        deadline_passed = 1;
+        if (!deadline_certain && !deadline_passed)
+          deadline_sure = 0;
+        if (deadline_nominal)
+          deadline_passed = 1;
       end
 
       if (begin_pending && cycle == begin_cycle) begin
         begin_pending = 0;
-        if (prepared_row % SLICE_ROWS == 0)
-          switch_slice();
+        begin_row();
       end
 
       if (pose_valid && pose_ready)
@@ -832,29 +847,78 @@ package reproj_model_pkg;
     endfunction
 
     function void pose_complete(pose_t pose);
-      if (waiting) begin
+      if (waiting && waiting_sure) begin
         fail("pose accepted while pose_ready had to be low");
         count(REPLACED);
+      end else if (waiting) begin
+        // the port took the word, so the earlier pose did not wait
+        waiting = 0;
+        setup_sure = 0;
+        exact[REPLACED] = 0;
       end
+
+      // a pose completed while the deadline is open to doubt may wait or start now
+      if (!deadline_sure) begin
+        setup_sure = 0;
+        exact[REPLACED] = 0;
+        setup_busy_until = cycle + SETUP_MAX_CYCLES;
+      end
+      waiting_sure = deadline_sure;
+
       if (deadline_passed) begin
         waiting = 1;
         waiting_pose = pose;
       end else begin
-        start_setup(pose);
+        start_setup(pose, deadline_sure);
       end
     endfunction
 
-    function void start_setup(pose_t pose);
+    function void start_setup(pose_t pose, bit timing_sure);
       if (unswitched)
         count(REPLACED);
+      if (!setup_sure)
+        exact[REPLACED] = 0;
       unswitched = 1;
       setup_start = cycle;
       setup_busy_until = cycle + SETUP_MAX_CYCLES;
+      setup_sure = timing_sure;
       unswitched_h = homography(pose, core_cfg);
       unswitched_sure = cfg_sure(MASK_GEOMETRY);
     endfunction
 
-    function void switch_slice();
+    // switch at the begin of a slice's first row, or an unsure one
+    function void begin_row();
+      bit take;
+      bit sure;
+      take = prepared_row % SLICE_ROWS == 0;
+      sure = seq_sure;
+      foreach (prepared_options[i])
+        if ((prepared_options[i] % SLICE_ROWS == 0) != take)
+          sure = 0;
+      if (!sure)
+        doubt_switch();
+      if (take)
+        switch_slice(sure);
+    endfunction
+
+    // what differs between a switch that is taken and one that is not
+    function void doubt_switch();
+      exact[LATE] = 0;
+      if (unswitched || !setup_sure) begin
+        h_sure = 0;
+        setup_sure = 0;
+      end
+      if (deadline_passed)
+        deadline_sure = 0;
+      if (waiting || !waiting_sure) begin
+        waiting_sure = 0;
+        setup_sure = 0;
+        exact[REPLACED] = 0;
+        setup_busy_until = cycle + SETUP_MAX_CYCLES;
+      end
+    endfunction
+
+    function void switch_slice(bit sure);
       bit finished;
       finished = 0;
       if (unswitched) begin
@@ -865,17 +929,33 @@ package reproj_model_pkg;
           exact[REPLACED] = 0;
         end
       end
+      if (!setup_sure) begin
+        h_sure = 0;
+        exact[LATE] = 0;
+        exact[REPLACED] = 0;
+      end
       if (finished) begin
         current_h = unswitched_h;
-        h_sure = unswitched_sure;
+        h_sure = unswitched_sure && setup_sure;
         unswitched = 0;
       end else begin
         count(LATE);
       end
       deadline_passed = 0;
+
+      // a pose that may have waited starts setup now, or did at its completion
+      if (!waiting_sure) begin
+        setup_sure = 0;
+        exact[REPLACED] = 0;
+        setup_busy_until = cycle + SETUP_MAX_CYCLES;
+      end
       if (waiting) begin
         waiting = 0;
-        start_setup(waiting_pose);
+        start_setup(waiting_pose, sure && waiting_sure);
+      end
+      if (sure) begin
+        deadline_sure = 1;
+        waiting_sure = 1;
       end
     endfunction
 
@@ -970,8 +1050,14 @@ package reproj_model_pkg;
     function void line_start(bit frame_start);
       reproj_row row;
       int answered;
-      int disp_rows;
+      int prepared;
       bit sync_error;
+      bit sync_sure;
+      bit match;
+      bit differ;
+      bit armed;
+      bit armed_sure;
+      bit listed;
 
       if (line_seen && cycle - last_line_cycle < LINE_GAP) begin
         count(IGNORED);
@@ -981,17 +1067,25 @@ package reproj_model_pkg;
       last_line_cycle = cycle;
       row_busy_until = cycle + LATENCY_MAX + COLUMNS + 1;
 
-      if (!cfg_sure(MASK_DISP_ROWS)) begin
-        seq_sure = 0;
-        exact[SYNC_ERROR] = 0;
-        exact[LATE] = 0;
-        exact[REPLACED] = 0;
-        exact[MISS] = 0;
-      end
-      disp_rows = core_cfg.disp_rows;
-
+      // sync error against every row that may be prepared
       answered = frame_start ? 0 : int'(12'(display_v + 12'd1));
       sync_error = answered != prepared_row || cycle < prepared_ready;
+      sync_sure = 1;
+      if (cycle >= prepared_ready) begin
+        match = 0;
+        differ = 0;
+        foreach (prepared_options[i])
+          if (prepared_options[i] == answered)
+            match = 1;
+          else
+            differ = 1;
+        sync_sure = seq_sure && !(match && differ);
+      end
+      if (!sync_sure) begin
+        exact[SYNC_ERROR] = 0;
+        exact[MISS] = 0;
+        misses_open_until = cycle + LINE_LATENCY + COLUMNS;
+      end
       display_v = 12'(answered);
 
       if (frame_start)
@@ -1004,26 +1098,47 @@ package reproj_model_pkg;
       row.cut = 0;
       if (sync_error) begin
         count(SYNC_ERROR);
-        fill_border_row(row);
+        fill_border_row(row, sync_sure);
       end else begin
-        fill_row(row, answered);
+        fill_row(row, answered, sync_sure);
       end
       rows.push_back(row);
       in_flight.push_back(row);
 
-      prepared_row = following_row(answered, disp_rows);
+      // The next row and the deadline follow from the answered row and
+      // disp_rows, so they are known again once every disp_rows that the
+      // copy may hold gives the same result, even after a doubtful row.
+      prepared_row = following_row(answered, core_cfg.disp_rows);
+      armed = following_row(prepared_row, core_cfg.disp_rows) % SLICE_ROWS == 0;
+      prepared_options = '{prepared_row};
+      seq_sure = core_cfg_known;
+      armed_sure = core_cfg_known;
+      foreach (cfg_candidates[i]) begin
+        prepared = following_row(answered, cfg_candidates[i].disp_rows);
+        listed = 0;
+        foreach (prepared_options[j])
+          if (prepared_options[j] == prepared)
+            listed = 1;
+        if (!listed)
+          prepared_options.push_back(prepared);
+        if ((following_row(prepared, cfg_candidates[i].disp_rows) % SLICE_ROWS == 0) != armed)
+          armed_sure = 0;
+      end
+
       prepared_ready = cycle + SWITCH_OFFSET + PREPARE_CYCLES;
       begin_pending = 1;
       begin_cycle = cycle + SWITCH_OFFSET;
-      if (following_row(prepared_row, disp_rows) % SLICE_ROWS == 0) begin
+      if (armed || !armed_sure) begin
         deadline_pending = 1;
         deadline_cycle = cycle + 3;
+        deadline_nominal = armed;
+        deadline_certain = armed_sure;
       end
     endfunction
 
-    function void fill_border_row(reproj_row row);
+    function void fill_border_row(reproj_row row, bit sync_sure);
       bit known;
-      known = seq_sure && cfg_sure(MASK_BORDER);
+      known = sync_sure && cfg_sure(MASK_BORDER);
       row.misses = 0;
       for (int u = 0; u < COLUMNS; u++) begin
         row.pixel[u] = core_cfg.border;
@@ -1031,7 +1146,7 @@ package reproj_model_pkg;
       end
     endfunction
 
-    function void fill_row(reproj_row row, int v);
+    function void fill_row(reproj_row row, int v, bit sync_sure);
       longint newest;
       longint ended;
       longint base;
@@ -1063,7 +1178,7 @@ package reproj_model_pkg;
       base = (bound_frame >= 0) ? frame_base[bound_frame] : 0;
       cam_rows = core_cfg.cam_rows;
 
-      values_known = seq_sure && h_sure && cfg_sure(MASK_CAM_ROWS);
+      values_known = sync_sure && h_sure && cfg_sure(MASK_CAM_ROWS);
       border_known = values_known && cfg_sure(MASK_BORDER);
       misses_known = values_known;
       row.misses = 0;

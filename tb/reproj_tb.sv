@@ -1094,9 +1094,23 @@ module reproj_tb;
     if (pixels_unknown == unknown_before)
       report("the row cut by ring_rst_n was predicted");
     unknown_before = pixels_unknown;
+
+    // The first configuration again, still in transfer at the line start of
+    // row 19, which then prepares row 0 or row 20. The frame start after it
+    // may be a sync error, and every row after that is known again.
+    wait_edge(line_edge(display_first, 17));
+    ring_shift_frame({{STATUS_FIELD_BITS{1'b0}}, first}, 0);
+    wait_edge(line_edge(display_first, 19) - 60);
+    ring_pulse_update();
+    wait_edge(line_edge(display_first, 19));
+    if (pixels_unknown != unknown_before)
+      report($sformatf("%0d pixels on the defaults after ring_rst_n were not predicted",
+                       pixels_unknown - unknown_before));
+    wait_edge(line_edge(display_first, 21));
+    unknown_before = pixels_unknown;
     wait_traffic_done();
     if (pixels_unknown != unknown_before)
-      report($sformatf("%0d pixels after the row cut by ring_rst_n were not predicted",
+      report($sformatf("%0d pixels after the frame start that follows the update were not predicted",
                        pixels_unknown - unknown_before));
   endtask
 
