@@ -112,9 +112,9 @@ Runs
 ----
 
 Each run is one entry of the bench's plusargs in the design description. The
-times are single runs in Verilator on the RTL, one core each. All twelve
-take 14 s together, and sign-off's bench check measured 16 s of RTL
-simulation.
+times are single runs in Verilator on the RTL, one core each, as
+sign-off's bench check measured them, 14 s of RTL simulation for all
+twelve.
 
 .. list-table::
    :header-rows: 1
@@ -134,14 +134,14 @@ simulation.
        ``comp_pixel_valid``) and ``FIGURE row_span_cycles`` (longest first to
        last pixel of a row, inclusive).
      - throughput, line latency, the activity for power
-     - 1.1
+     - 1.2
    * - ``+test=identity``
      - identity pose over two display frames of 20 rows and one of 23 rows,
        each lagging into the camera's next frame
      - every pixel known and equal, zero misses in the model and over the ring
      - an identity pose passes every pixel, including the last column and the
        last row, with heights that are and are not multiples of 20
-     - 1.6
+     - 1.1
    * - ``+test=border``
      - 20 camera rows against 32 display rows, poses whose W reaches zero near
        column 1,707, that move the source 40 rows below the newest row, and
@@ -152,7 +152,7 @@ simulation.
        served-row boundary
      - far samples, range misses, unserved rows, border fill and the
        3,072-cycle rule
-     - 1.7
+     - 1.2
    * - ``+test=slices``
      - display height 36, two poses before one deadline, three before the
        next, poses completed at E2 of a deadline line start and at E3 and E4
@@ -162,7 +162,7 @@ simulation.
        for every slice
      - the newest pose before the deadline, replacement, waiting poses, and
        the slice 0 deadline across the frame wrap with a short last slice
-     - 1.8
+     - 1.5
    * - ``+test=core_reset``
      - ``rst_n`` at each of the 13 word positions of a pose, with the word held
        through the reset and ``comp_line_start`` held across the release, a
@@ -173,7 +173,7 @@ simulation.
        camera frame, and the pose sent after the reset in the next frame
      - pose framing across a core reset, an access in the first cycle after
        ``rst_n``, and ``rst_n`` alone in mid-traffic
-     - 1.4
+     - 0.7
    * - ``+test=camera_errors``
      - a short row, a row of 2,050 pixels and ten rows of two pixels in one
        frame, four rows at one pixel per cycle in the next, then clean rows,
@@ -182,7 +182,7 @@ simulation.
      - invalid rows give border, counters after the first frame, dropped
        pixels after the overrun, exact pixels again in the third frame
      - length errors, back-to-back rows and staging overflow
-     - 0.8
+     - 0.7
    * - ``+test=ring``
      - readback after reset, a write and readback, a write, update and capture
        during ``ring_rst_n``, shifting from the first ring cycle after it,
@@ -201,7 +201,7 @@ simulation.
      - the ring map and its priorities, host operations in reset,
        ``ring_rst_n`` alone in mid-traffic and during a row, the line-start
        spacing, saturating counters
-     - 0.9
+     - 2.2
    * - ``+test=config_update``
      - an update written while ``rst_n`` is low, updates on each of the first
        seven ring edges after ``rst_n`` rises, an update right after a pose
@@ -211,7 +211,7 @@ simulation.
        geometry, the row keeping the border it started with
      - an accepted update always reaches the core, and the core loads only
        when neither setup nor a row is in progress
-     - 0.7
+     - 1.1
    * - ``+test=reset_sweep``
      - 52 resets of 60 ns, each with a configuration update: 32 of ``rst_n``
        alone starting from 12 ns before to 80 ns after the update in steps of
@@ -223,7 +223,7 @@ simulation.
      - the minimum reset length, alone and together, in each cycle of a
        configuration transfer and across the status transfers, and the
        line start 25 cycles after the first edge out of reset
-     - 1.5
+     - 1.1
    * - ``+test=random +seed=1``, ``+seed=3``, ``+seed=5``
      - random intrinsics and plane, camera heights of 16 to 28 rows and
        display heights of 16 to 24, camera rows now and then short or long
@@ -234,17 +234,29 @@ simulation.
        line start after ``rst_n``
      - every pixel, ``pose_ready``, status at the end
      - combinations that the directed runs do not reach
-     - 0.6, 0.9, 0.8
+     - 0.7, 1.0, 1.1
 
 Each run was also tried against hand-made mutants of the RTL (a missing
 clamp, a load during a row or a setup, a missing deadline, a wrong gap or
 serving age, a missing count, a wrong rounding constant, drain writes during
 a read window, a stuck multiplier operand bit, a stuck configuration bit).
 Every one fails at least one run. Sign-off's mutant check, run on this set,
-caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The
-survivor sets the coordinate generator's issue column to 4 instead of 0,
-which only lowers the divide's valid flag on the last four samples of a row,
-and no port shows it.
+caught 30 of 30 mutants over all modules and 19 of 20 in control logic.
+
+The survivor changes the value that the coordinate generator loads into its
+issue column (``column`` in ``coord_gen``) from 0 to 4, both at reset and at
+step 12 of the prepare sequence. The issue column only decides when the
+divide's input valid falls, so the divide's valid flag is then low on the
+last four samples of every row. That flag is read in two places, as the hold
+of the coordinate pipeline and in the on-time test of a line start, and both
+read it only while no row is being sent, when it belongs to the first sample
+of the prepared row. The last samples of a row reach the end of the divide
+only while the row is being sent, and the clear at the end of the row
+removes them. No input sequence in ``func`` can show the change at a port,
+so the mutant is equivalent to the design. It would show only with
+``scan_en`` high in ``func``, which keeps the pipeline's clock running through
+the hold. That is outside the specification, and in a netlist it shifts the
+scan chains.
 
 Four-state check
 ----------------
