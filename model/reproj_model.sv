@@ -886,7 +886,7 @@ package reproj_model_pkg;
       unswitched_sure = cfg_sure(MASK_GEOMETRY);
     endfunction
 
-    // switch at the begin of a slice's first row, or an unsure one
+    // slice switch as the prepared row begins
     function void begin_row();
       bit take;
       bit sure;
