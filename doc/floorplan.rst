@@ -28,6 +28,15 @@ counted as its scan twin, since the scan swap comes before the first
 placement. Width and height follow from an aspect ratio of 1.3, rounded to
 the site width (0.054 um) and the row height (0.27 um).
 
+The macro rows are flush with a core edge 1.088 um inside the die. That
+margin is the one near four rows at which the M4 pins of the flipped south
+macros lie on the M4 tracks (offset 0.012 um, pitch 0.048 um), because the
+router reaches no macro pin between tracks. The rows of cells start on the
+row and track grid just outside that edge, at 1.08 um. The north macros come
+down from the top row by the least distance that puts their pins on tracks,
+and the die ends 1.088 um above them. The figures below are those of the
+placement in the run record First full pass.
+
 .. list-table::
    :header-rows: 1
 
@@ -35,14 +44,16 @@ the site width (0.054 um) and the row height (0.27 um).
      - value
    * - macro area, 20 x (20.33 x 166.60) + 2 x (16.72 x 84.00)
      - 70,548.5 um\ :sup:`2`
-   * - cell area with scan flops, present netlist
-     - 5,717.1 um\ :sup:`2`
-   * - core area, (70,548.5 + 5,717.1) / 0.52
-     - 146,665 um\ :sup:`2`
-   * - core, after rounding to sites and rows
-     - 335.880 x 436.590 um
-   * - die, with a margin of 1.08 um (four rows) on every side
-     - 338.040 x 438.750 um
+   * - cell area with scan flops
+     - 6,414.5 um\ :sup:`2`
+   * - core area, (70,548.5 + 6,414.5) / 0.52
+     - 148,006 um\ :sup:`2`
+   * - rows, after rounding to sites and rows
+     - 337.392 x 438.750 um
+   * - die
+     - 339.552 x 440.904 um
+   * - core edge of the macro rows, 1.088 um inside the die
+     - 337.376 x 438.728 um
    * - utilization at global placement, taps included
      - 52.6%
 
@@ -56,8 +67,11 @@ Macro rows
 Strip macro m belongs to slot group g = m / 2 with column parity p = m mod 2.
 Groups 0 to 4 form the north row and groups 5 to 9 the south row, each from
 west to east. The two macros of a group face each other across a pin channel
-of 16.038 um (16 um rounded up to the site grid), and the groups stand back
-to back. The fakeram pins lie on the left edge of the R0 view, with read data
+of at least 16.038 um (16 um rounded up to the site grid), and the groups
+stand back to back, 0.082 um apart. The macros' obstructions cover all of M1
+to M4, so two groups need the wide-metal spacing of M4 (0.072 um) between
+them, and each macro takes a pitch of 20.412 um (its width and that spacing,
+rounded up to the site grid). The fakeram pins lie on the left edge of the R0 view, with read data
 in its lower 67.5 um, so the orientations below put every pin edge on the
 group's channel and every read-data pin at the spine end.
 
@@ -71,25 +85,26 @@ group's channel and every read-data pin at the spine end.
    * - north, groups 0 to 4
      - MY
      - R0
-     - top edge on the core edge, y = 271.070 to 437.670 um
+     - top edge on the core edge, y = 273.216 to 439.816 um
    * - south, groups 5 to 9
      - R180
      - MX
-     - bottom edge on the core edge, y = 1.080 to 167.680 um
+     - bottom edge on the core edge, y = 1.088 to 167.688 um
 
-A group is 2 x 20.358 + 16.038 = 56.754 um wide, so the five groups of a row
-take 283.77 um and leave 26.1 um on each side for logic next to the west and
-east ports. Group columns start at x = 27.108, 83.862, 140.616, 197.370 and
-254.124 um. The middle channel of each row (groups 2 and 7) is centred on the
+A group is 2 x 20.412 + 16.038 = 56.862 um wide, so the five groups of a row
+take 284.31 um and leave 26.5 um on each side for logic next to the west and
+east ports. The pin channel inside a group is 16.120 um. Group columns start
+at x = 27.648, 84.510, 141.372, 198.234 and 255.096 um. The middle channel of each row (groups 2 and 7) is centred on the
 die, under the north and south pins.
 
 Spine
 -----
 
-The rows leave 436.590 - 2 x 166.6 = 103.39 um of spine. The two staging
-macros stand at its west end, centred in height (y = 177.390 to 261.390 um)
-at the same x as the first strip group, bank 0 in MY and bank 1 in R0, so that
-their pins also face each other across a 16.038 um channel. The ingest logic
+The rows leave 273.216 - 167.688 = 105.528 um of spine. The two staging
+macros stand at its west end, centred in height and brought down onto the M4
+track grid (y = 178.464 to 262.464 um), at the same x as the first strip
+group, bank 0 in MY and bank 1 in R0, so that their pins also face each other
+across a 16.058 um channel. The ingest logic
 sits between them and the west edge. The rest of the spine is left to the
 timing-driven placer, which puts the gather, coordinate generator, slice
 setup and filter in the middle of the spine, close to the read-data ends of
@@ -217,8 +232,44 @@ Placement
 ---------
 
 Global placement is timing-driven and routability-driven at a target density
-of 0.62. Placement repair fixes slew, capacitance and fanout, then repairs
+of 0.62. Placement repair puts a buffer at every port, since sign-off wants
+one between each switching port and its logic, fixes slew, capacitance and
+fanout, then repairs
 setup toward the 100 ps stage margin of the specification (section Timing
 budgets). SLVT cells are barred during repair, so that the SLVT share of the
 synthesized netlist is left for the clock tree and routing stages.
 ``scripts/check_floorplan.py`` holds each placed design to the numbers above.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock trees on M4 to M7. Global routing
+must end with no overflow, or the stage stops. Timing is then repaired on the
+global routes toward the 25 ps routed margin of the specification (section
+Timing budgets), with hold repaired in the functional and the shift mode
+together (3 ps margin). The kit's LEF has no antenna rules, so the antenna
+check after global routing finds nothing and adds no diodes; it stops the
+stage if the technology set-up ever brings rules that fail. Detailed routing
+starts only when setup and hold on the global routes are within 20 ps of
+met.
+
+Every gap in the rows is filled with decap and filler cells of all three
+threshold flavours before detailed routing, because sign-off wants every row
+filled and the router then keeps its wires clear of them. The final stage
+writes ``final.odb``, ``final.def`` and ``final.v`` before it extracts,
+since extraction drops the router's patches, and then reports timing at both
+corners in both modes on the extracted parasitics.
+
+The GDS (``flow/gds.py``, KLayout) reads ``final.def`` with the platform's
+layer map and every LEF named in full, because the technology file names
+its LEF relative to the DEF's folder and vias would otherwise be lost. Each
+standard cell is kept as an instance of its own GDS. Pins are written on
+datatype 251. The fakeram macros have no GDS and stay empty cells, which
+sign-off treats as black boxes.
+
+.. figure:: images/routed.png
+   :width: 90%
+
+   The routed block (``make picture``). Colours are as in the placed
+   picture, fill and decap cells are left out, and the black lines are the
+   clock tree wires.

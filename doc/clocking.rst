@@ -1,0 +1,183 @@
+Clock trees
+===========
+
+The block has two clocks. ``clk`` (943 ps) enters at the south-centre pin
+and clocks about 6,500 flops, 21 clock gates and the 22 SRAM macros.
+``ring_clk`` (10 ns) enters at the north centre and clocks the register ring,
+1,348 flops behind three clock gates of its own. Both trees are built by the
+tree builder in ``flow/cts.tcl`` from the listed clock cells
+(``flow/tech/clock_cells.txt``), and only those cells drive clock nets; the
+stage stops on any other. Port registers, the per-macro address registers and
+the window register are not behind clock gates, as the RTL has them.
+
+Estimates before routing take the clock wires at the RC of M5
+(19 ohm/um), the slowest of the clock layers M4 to M7. The trees are built
+with a skew limit of 30 ps, because the builder otherwise spends skew on
+timing, and with BUFx24 at the roots.
+
+Register trees
+--------------
+
+The macro clock pins are disconnected while the register trees are built.
+Left on the clock, the builder would balance them as sinks like the
+registers, while the macros want their clock ahead of the registers that feed
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - buffers
+     - levels
+     - latency at SS (ps)
+     - tree skew (ps)
+     - slowest edge at a register (ps)
+   * - ``clk``
+     - 6,484
+     - 346
+     - 9 to 11
+     - 339 to 358
+     - 19
+     - 46
+   * - ``ring_clk``
+     - 1,348
+     - 58
+     - 6 to 7
+     - 232 to 243
+     - 11
+     - 44
+
+The figures are the tree builder's at the clock tree stage of the run
+recorded in First full pass. The insertion of ``clk`` is about 50 ps over the
+300 ps planned. Its deepest branches run through the clock gate of the
+coordinate pipeline (1,513 registers), which the builder balances with the
+ungated registers, and to the far corners of the north macro row, 440 um of
+route from the pin.
+
+A gated clock of ten registers or fewer can be left without a buffer of its
+own. The stage checks every gate output after the tree and inserts a buffer
+where none stands. No gate of the present netlist needed one.
+
+Macro clocks
+------------
+
+Each fakeram needs 50 ps of hold on its address, enable and data pins at
+every corner, because its only timing view is typical. The macro clocks are
+therefore taken ahead of the registers that feed them, which gives that hold
+without delay cells and gives the read path the same time.
+
+The ten north macros, the ten south macros and the two staging macros each
+get a tree of their own, built by the tree builder from a root buffer
+(BUFx12f) amid their clock pins. The root is then moved onto a pin of the
+register tree of ``clk`` and hung on that pin's net, so the register tree
+takes no long branch. The candidates are the register tree nets nearest the
+root and those whose arrival fits best. Each is tried, and the one that
+brings the group's macro clocks nearest 50 ps (``macro_clock_lead``) ahead
+of the mean arrival of the registers that feed the group is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - own tree at SS (ps)
+     - lead over the feeding registers at SS (ps)
+   * - staging pair
+     - 101
+     - 42
+   * - north row
+     - 174
+     - 23 to 27
+   * - south row
+     - 139
+     - 12 to 16
+
+These are estimates at the clock tree stage of the run recorded in First
+full pass, and rest on the typical-only macro views. The 50 ps lead is not
+reached in either strip row. The register tree has no net early enough near
+the row edges, where the macro clock pins lie, and a group tree over ten
+macros 290 um apart, each pin 25 fF, takes 140 to 175 ps on its own. The
+shortfall is made up by hold repair, which put 45 delay cells in front of
+macro pins.
+
+Port registers
+--------------
+
+Port budgets count from the mean clock arrival at the registers, so the
+registers at the ports must stay near that mean. Sign-off holds them within
+30 ps of it on ASAP7. The stage reports the farthest one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - port registers
+     - mean arrival of all registers (ps)
+     - farthest port register from it (ps)
+   * - ``clk``
+     - slow
+     - 136
+     - 345.3
+     - 10.9
+   * - ``clk``
+     - fast
+     - 136
+     - 217.4
+     - 12.3
+   * - ``ring_clk``
+     - slow
+     - 494
+     - 231.7
+     - 4.7
+   * - ``ring_clk``
+     - fast
+     - 494
+     - 145.0
+     - 3.2
+
+Repair after the tree
+---------------------
+
+Once the trees stand, ``::clock_tree_built`` is set and the constraints are
+read again, so that the port delays follow the tree. From here the
+functional mode holds scan off as sign-off does, and the shift mode
+(``constraints/shift.sdc``) is loaded as a second pair of scenes by
+``flow/shift_mode.tcl``. Setup is repaired in the functional mode toward a
+65 ps margin, the stage margin of the specification (section Timing
+budgets). Hold is then repaired in both modes at once with a 5 ps margin,
+which covers the skew that routing adds to the tree (the builder foresees
+up to 27 ps on ``clk``). Most of the hold cells go on scan paths, where a
+flop's output runs straight to its neighbour's scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold cells added
+   * - clock tree, before repair
+     - 88.0
+     - -36.3
+     - 0
+   * - clock tree, after repair
+     - 81.7
+     - 6.6
+     - 2,857
+   * - global route, before repair
+     - 77.7
+     - -2.4
+     - 0
+   * - global route, after repair
+     - 53.6
+     - 8.5
+     - 1,947
+
+Setup figures are those of the functional mode, at the slow corner, on
+estimated wires, in the run recorded in First full pass. Setup falls at global
+routing, where the wires are longer than the placement estimate and the hold
+cells add load. The shift mode misses setup
+by about 1.45 ns on one path, from ``rst_n`` to ``pose_ready``, whose
+one-period bound on reset paths is shorter than the 2 ns output budget of
+that mode. That is a matter of the constraints and is left to reports.
