@@ -43,9 +43,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-report_checks -path_delay max -group_path_count 10 -format end
+report_checks -scenes {slow fast} -path_delay max -group_path_count 10 -format end
+report_checks -scenes {shift_slow shift_fast} -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 10 -format end
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
+report_checks -scenes {slow fast} -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency

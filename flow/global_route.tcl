@@ -40,7 +40,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-report_checks -path_delay max -group_path_count 10 -format end
+report_checks -scenes {slow fast} -path_delay max -group_path_count 10 -format end
+report_checks -scenes {shift_slow shift_fast} -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
