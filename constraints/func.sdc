@@ -73,5 +73,6 @@ if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
   set_false_path -to [get_ports scan_out*]
 }
 
+set reset_bound 943
 source constraints/resets.tcl
 source constraints/crossings.tcl

@@ -44,5 +44,6 @@ set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 2000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
+set reset_bound 5000
 source constraints/resets.tcl
 source constraints/crossings.tcl
