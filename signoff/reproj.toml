@@ -1,10 +1,14 @@
 include = "signoff/reproj.limits.toml"
 design = "design.json"
 
+# the layout folder; another folder holds a kept copy of a layout
+[vars]
+layout = "build/reproj"
+
 [files]
-synth = "build/reproj/synth.v"
-def = "build/reproj/final.def"
-gds = "build/reproj/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"
