@@ -190,7 +190,16 @@ directly, and the macros need no straps of their own.
 
 Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
 M9 one of 0.114 um, because the default arrays break the via spacing rules of
-the kit. Signals route on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry
+the kit.
+
+The chip feeds the block through bumps on M9. ``flow/bumps.py`` writes the
+feed points for the sign-off configuration from the final DEF: each rail
+has bumps on a 43.2 um square grid (two strap pitches), every bump centred
+on an M9 strap of its own net, the VSS grid offset by half a pitch in y and
+onto the nearest VSS strap in x. Each bump is a 16 um pad and feeds its
+strap at three points 7 um apart. The technology set-up gives M8 and M9 the
+resistance of the kit's extraction rules, which the flow's own drop analysis
+needs. Signals route on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry
 only the grid.
 
 Scan

@@ -1,0 +1,6 @@
+stage,run,commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells
+placed,first_full_pass,6358b7c,131.5,0,,,,77990,43325
+cts,first_full_pass,6358b7c,81.7,0,6.6,,,78280,46482
+global_route,first_full_pass,6358b7c,53.6,0,8.5,0,,78437,48423
+routed,first_full_pass,6358b7c,62.7,0,7.7,0,0,78437,48423
+signoff,first_full_pass,6358b7c,-1429.2,,6.6,0,0,77768,48401
