@@ -14,8 +14,8 @@ set strip_master fakeram7_2048x39
 set staging_master fakeram_256x128
 set core_utilization 0.52
 set core_aspect 1.3
-# derived from the netlist while empty, frozen as {width height} at RTL freeze
-set core_size {}
+# frozen at RTL freeze, as derived from the synthesized netlist at 52% and 1.3
+set core_size {337.392 438.750}
 # puts the M4 pins of the south macros, flush with the core edge, on the M4
 # tracks (offset and pitch below)
 set die_margin 1.088
