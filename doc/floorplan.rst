@@ -57,9 +57,8 @@ placement in the run record First full pass.
    * - utilization at global placement, taps included
      - 52.6%
 
-While ``core_size`` is empty the outline is derived again from each netlist.
-At RTL freeze the measured width and height are written into ``core_size``,
-and the outline no longer moves.
+The outline was derived from each netlist until RTL freeze. The measured
+width and height now stand in ``core_size``, so the outline no longer moves.
 
 Macro rows
 ----------

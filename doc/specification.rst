@@ -523,7 +523,8 @@ macro area over core area, 52% at the first placement. The macros take
 of 16.72 x 84.00 um), and the cells about 6,500 um\ :sup:`2`. The core area is
 then (70,549 + 6,500) / 0.52 = 148,171 um\ :sup:`2`, and a 1.3:1 rectangle of
 that area is 337.6 um wide and 438.9 um tall, so the core is about 337 x 439
-um. The outline is fixed at RTL freeze from the measured cell area.
+um. The outline is fixed at RTL freeze from the measured cell area (RTL
+freeze).
 
 .. list-table::
    :header-rows: 1
@@ -641,61 +642,97 @@ every output pixel is compared exactly.
 Cell count
 ----------
 
-The counts are estimates from the plan. The first synthesis measures each
-unit, and this table then gains a measured column.
+The plan's estimates stand beside the counts of the synthesis of the frozen
+RTL (``make synth``, unit report ``unit_cells.txt``) and, for the buffers, of
+the routed layout of the run record First full pass.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - estimate (cells)
-     - measured at first synthesis
+     - measured (cells)
    * - camera ingest
      - 2,500
-     -
+     - 674
    * - staging FIFO
      - 800
-     -
+     - 206
    * - strip drain
      - 1,200
-     -
+     - 910
    * - strip buffer
      - 2,000
-     -
+     - 1,015
    * - register ring
      - 2,000
-     -
+     - 2,148
    * - ring crossings
      - 1,200
-     -
-   * - slice setup
+     - 1,402
+   * - slice setup, with its multiplier
      - 7,000
-     -
-   * - coordinate generator
+     - 9,055
+   * - coordinate generator, with the divide
      - 15,000
-     -
+     - 14,800
    * - range check
      - 900
-     -
+     - 1,458
    * - gather
      - 3,500
-     -
+     - 1,422
    * - bilinear filter
      - 6,000
-     -
+     - 5,656
    * - compositor port
      - 700
+     - 379
+   * - reset synchronizers and top-level logic
      -
+     - 774
    * - repair, tree and hold buffers
      - 10,000
-     -
+     - 8,502
    * - total
      - 53,000
-     -
+     - 48,401
 
-About 6,000 of the repair cells are hold buffers at the 1,256 macro inputs,
-needed only if the macro clock pins are not taken 50 ps early.
+The pixel path came out smaller than planned, because the gather needs no
+separate address logic beyond the per-macro registers and the ingest packs
+three pixels a word with little control. Slice setup is larger, since its
+pipelined 32x32 multiplier alone takes about 4,000 cells at the slow corner.
+The macro clock pins are taken ahead of the registers that feed them, so the
+hold buffers at the macro inputs stayed far below the 6,000 allowed for.
 ``STRIP_ROWS`` moves the macro count, not the cell count.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c70a58f. Synthesis of it gives 39,899 cells of
+5,124.7 um\ :sup:`2` (75,673.2 um\ :sup:`2` with the macros), or
+6,414.5 um\ :sup:`2` of cells once every flop is counted as its scan twin.
+With 70,548.5 um\ :sup:`2` of macros at 52% utilization and an aspect of 1.3,
+the outline is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um\ :sup:`2`)
+   * - core
+     - 337.392
+     - 438.750
+     - 148,030.7
+   * - die
+     - 339.552
+     - 440.904
+     - 149,709.8
+
+A later change of the RTL needs a reason from a report, a review or a failing
+test.
 
 Reference model
 ---------------
