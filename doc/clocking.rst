@@ -98,7 +98,10 @@ reached in either strip row. The register tree has no net early enough near
 the row edges, where the macro clock pins lie, and a group tree over ten
 macros 290 um apart, each pin 25 fF, takes 140 to 175 ps on its own. The
 shortfall is made up by hold repair, which put 45 delay cells in front of
-macro pins.
+macro pins. The choice of tap also depends on the tree that the builder
+makes: a rebuild after a change of the reset constraints gave leads of 42 ps
+(staging), -6 to -3 ps (north) and 71 to 77 ps (south). The planned lead is
+therefore not held by the flow yet.
 
 Port registers
 --------------
