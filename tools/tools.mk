@@ -69,7 +69,7 @@ define equiv_job
 	golden_x=$$(grep -qE '$(EQ_UNKNOWNS) ' $(1)/in/findings.txt && echo dont_care || echo free); \
 	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBERTY),'$(lib)',)|" -e 's|,\]|]|' \
 	  -e "s|@GOLDEN_X@|$$golden_x|" $(4) tools/equiv_job.yaml > $(1)/job.yaml
-	cd $(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -20 eqcheck.out; exit 1; }
 	grep Verdict $(1)/eqcheck.out
 	touch $(1)/passed
