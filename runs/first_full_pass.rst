@@ -193,6 +193,35 @@ own extraction gave, so the flow's figure held within 2.2 ps. Every path
 that touches a fakeram rests on its typical-only view, so the slack figures
 are estimates there.
 
+After the run
+-------------
+
+The constraints now bound the reset pins by the ``clk`` period of each
+mode. The layout was rebuilt from synthesis with that change and the
+frozen outline, and the slack, clocks and electrical groups run again
+(``build/signoff/after_fix``). All three pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole run
+     - after the constraint change
+   * - shift-mode setup at SS, ``rst_n`` to ``pose_ready`` the worst
+     - -1,429.2 ps
+     - +761.0 ps
+   * - functional setup at SS
+     - 64.9 ps
+     - 65.0 ps
+   * - hold, worst of both modes
+     - 6.6 ps
+     - 7.7 ps
+   * - clock latency, skew, port skew
+     - 320, 27.7, 18.7 ps
+     - 317, 24.1, 13.2 ps
+
+The other groups were not run again on the rebuilt layout.
+
 Not checked or open
 -------------------
 
