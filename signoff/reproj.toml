@@ -1,4 +1,4 @@
-include = "signoff/reproj.limits.toml"
+include = ["signoff/reproj.limits.toml", "signoff/reproj.power.toml"]
 design = "design.json"
 
 # the layout folder; another folder holds a kept copy of a layout
