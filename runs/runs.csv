@@ -5,3 +5,4 @@ global_route,first_full_pass,6358b7c,53.6,0,8.5,0,,78437,48423
 routed,first_full_pass,6358b7c,62.7,0,7.7,0,0,78437,48423
 signoff,first_full_pass,6358b7c,-1429.2,,6.6,0,0,77768,48401
 signoff_slack_clocks_electrical,after_fix,c2ee972,65.0,,7.7,0,,,49643
+signoff,second_full_pass,f678dff,67.0,0,6.7,0,0,77768,48401
