@@ -50,9 +50,11 @@ def stage_slacks(path):
             if len(fields) != 2:
                 stop(f"{path}:{number}: unparsed line")
             try:
-                slacks[fields[1]] = float(fields[0])
+                value = float(fields[0])
             except ValueError:
                 stop(f"{path}:{number}: unparsed slack '{fields[0]}'")
+            # an endpoint can end paths of several groups, and its worst counts
+            slacks[fields[1]] = min(value, slacks.get(fields[1], value))
     if not slacks:
         stop(f"{path}: no endpoint")
     return slacks
