@@ -95,4 +95,6 @@ check-cases: $(TECH_BUILD)/prepared
 	$(call expect_failure,outline,$(PYTHON) scripts/check_outline.py $(BUILD)/1_floorplan.def tests/cases/outline.def)
 	$(call expect_failure,margins,$(PYTHON) scripts/check_margins.py tests/cases/margins/sta.tsv tree:65:tests/cases/margins/tree.txt)
 	$(call expect_failure,rc,$(PYTHON) scripts/check_rc.py tests/cases/rc $(CLOCK_PERIOD_PS))
+	tclsh tests/cases/handoff_views.tcl $(BUILD)/handoff $(CASE_BUILD)/handoff
+	$(call expect_failure,handoff,HANDOFF_DIR=$(CASE_BUILD)/handoff $(PNR) flow/handoff_check.tcl)
 	$(call expect_failure,xprop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop CHECK_BUILD=$(CASE_BUILD) XPROP_MODELS="$(XPROP_CASE_MODELS)")
