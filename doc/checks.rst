@@ -180,6 +180,18 @@ absolute errors is printed as well. On the 1,000 worst endpoints after
 extraction, the two slacks must agree within 4% of the ``clk`` period
 (37.7 ps).
 
+Nets are matched by name with SPEF escapes removed. The placement estimate
+leaves out every net whose driver is held constant by case analysis in the
+functional mode (the ``scan_en`` and ``test_mode`` trees and the logic that
+they fix), so ``check_rc.tcl`` lists these nets and they are not compared.
+Every other net longer than 20 um must be in both files, else the check
+fails. A SPEF of another layout therefore fails the check, and the SPEF must
+come from a sign-off run on exactly the layout being checked.
+
+The layout tool's own extraction reads the same rules but gives about 17%
+more capacitance per net than sign-off's, so only a run against sign-off's
+SPEF counts for the target.
+
 Four-state reset check
 ----------------------
 

@@ -77,6 +77,13 @@ def lengths(path):
     return found
 
 
+def constant_nets(path):
+    with open(need(path)) as source:
+        if not source.readline().startswith("# nets with a constant driver"):
+            stop(f"{path}: no header line")
+        return {unescape(line.strip()) for line in source if line.strip()}
+
+
 def main(arguments):
     if len(arguments) != 2:
         print(__doc__)
@@ -90,18 +97,24 @@ def main(arguments):
     estimated = spef_caps(os.path.join(out, "estimated.spef"))
     extracted = spef_caps(source)
     routed = lengths(os.path.join(out, "lengths.txt"))
+    constant = constant_nets(os.path.join(out, "constant_nets.txt"))
     long_nets = [name for name, length in routed.items() if length > MIN_LENGTH_UM]
     errors = []
-    missing = 0
+    skipped = 0
+    missing = []
     for name in long_nets:
-        if name not in estimated or name not in extracted or extracted[name] <= 0:
-            missing += 1
-            continue
-        errors.append((estimated[name] - extracted[name]) / extracted[name])
+        if name in constant and name not in estimated:
+            skipped += 1
+        elif name not in estimated or name not in extracted or extracted[name] <= 0:
+            missing.append(name)
+        else:
+            errors.append((estimated[name] - extracted[name]) / extracted[name])
+    print(f"{len(long_nets)} routed nets over {MIN_LENGTH_UM:g} um, {skipped} of them held constant without an estimate")
+    if missing:
+        fail(f"{len(missing)} of {len(long_nets)} nets over {MIN_LENGTH_UM:g} um lack a capacitance in one of the files, "
+             f"first {', '.join(missing[:3])}")
     if not errors:
         stop(f"no net over {MIN_LENGTH_UM:g} um has both capacitances")
-    if missing > 0.01 * len(long_nets):
-        fail(f"{missing} of {len(long_nets)} nets over {MIN_LENGTH_UM:g} um lack a capacitance in one of the files")
     median = statistics.median(errors)
     absolute = statistics.median(abs(error) for error in errors)
     print(f"{len(errors)} nets over {MIN_LENGTH_UM:g} um: median capacitance error {100 * median:+.1f}% "

@@ -51,6 +51,29 @@ if {$routed == 0} {
   exit 1
 }
 
+# Nets that case analysis holds constant (the scan_en and test_mode trees)
+# get no placement estimate, so they are listed for the comparison to skip.
+set channel [open $out/constant_nets.txt w]
+puts $channel "# nets with a constant driver in mode func"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+      puts $channel [$net getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set pin [sta::get_port_pin_error port [get_ports [$bterm getName]]]
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      puts $channel [$net getName]
+    }
+  }
+}
+close $channel
+
 # layer RC of the flow
 estimate_parasitics -placement -spef_file $out/estimated.spef
 
