@@ -8,7 +8,7 @@ HANDOFF_SDC := $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SDC) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 
-.PHONY: handoff check-handoff
+.PHONY: handoff check-handoff handoff-compare
 
 handoff: check-handoff
 
@@ -52,3 +52,19 @@ check-handoff: $(HANDOFF)/manifest.txt
 	HANDOFF_DIR=$(HANDOFF) $(PNR) flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1 \
 	  || { grep '^FAIL\|^Error' $(HANDOFF_WORK)/check.log || tail -20 $(HANDOFF_WORK)/check.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/check.log
+
+# Port paths of each view in a chip-level wrapper against the flat block,
+# under the same constraints. The budgets count from the latency of the
+# reference register in sign-off's run of the same layout (ps).
+HANDOFF_COMPARE := ss:316.7 ff:200.2
+
+handoff-compare: $(HANDOFF)/manifest.txt
+	@for entry in $(HANDOFF_COMPARE); do \
+	  IFS=: read -r corner latency <<< "$$entry"; \
+	  for subject in view block; do \
+	    FLOW_BUILD=$(BUILD) HANDOFF_CORNER=$$corner HANDOFF_SUBJECT=$$subject HANDOFF_LATENCY=$$latency \
+	      $(PNR) flow/handoff_compare.tcl > $(HANDOFF_WORK)/compare_$${corner}_$$subject.log 2>&1 \
+	      || { tail -20 $(HANDOFF_WORK)/compare_$${corner}_$$subject.log; exit 1; }; \
+	    grep '^RESULT' $(HANDOFF_WORK)/compare_$${corner}_$$subject.log; \
+	  done; \
+	done | tee $(HANDOFF_WORK)/compare.txt
