@@ -110,25 +110,192 @@ cycles apart, and line starts at least 4,096 cycles apart.
 Hand-off views
 --------------
 
-The block is delivered with these views, all from one routed database:
+``make handoff`` writes the views of the block under ``BUILD/handoff`` from
+the final layout of the same build folder, then checks them
+(``check-handoff``). Every view comes from one routed database, and none is
+edited by hand.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 48 30
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the merged layout, macros included
-   * - LEF
-     - the abstract, with pins, obstructions and the supply pins
-   * - Liberty
-     - timing at each sign-off corner, written from an SDC without the driving-cell lines
-   * - netlist
-     - the routed netlist with scan stitched
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - the constraints of ``func`` and ``shift``
+     - written by
+   * - ``reproj.gds``
+     - the merged layout of the flow, standard cells included; the kit has no
+       GDS of the SRAM macros, which stay empty cells
+     - copy of ``final.gds``
+   * - ``reproj.lef``
+     - the abstract, 339.552 x 440.904 um: signal pins on M4 and M5 at the
+       edges that the floorplan gives them, ``clk`` and ``ring_clk`` marked as
+       clocks, one obstruction over the whole block on each of M1 to M7,
+       ``VDD`` and ``VSS`` as pins on the M8 and M9 straps, with no
+       obstruction on those two layers
+     - ``write_abstract_lef -bloat_occupied_layers``, then the obstructions
+       above M7 and on the implant layers taken out
+   * - ``reproj.v``, ``reproj_pg.v``
+     - the routed netlist with scan stitched, taps, fill and decap, without
+       and with the supply connections
+     - ``write_verilog``
+   * - ``reproj_ss.spef``, ``reproj_ff.spef``
+     - extracted parasitics of every net
+     - ``extract_parasitics`` with the kit's rules
+   * - ``reproj_ss.lib``, ``reproj_ff.lib``, ``reproj_tt.lib``
+     - timing views in ``func`` at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and
+       TT (0.70 V, 25 C)
+     - ``write_timing_model``, one session for each corner
+   * - ``reproj.sdc``, ``reproj_shift.sdc``
+     - the constraints of ``func`` and ``shift``, written flat
+     - ``write_sdc`` at SS
+   * - ``manifest.txt``
+     - the SHA-256 and size of every view
+     - ``make``
+
+The commit and the layout (the SHA-256 of ``final.def``, which sign-off also
+records) stand on the second line of the LEF, both netlists and both SDC
+files, in the ``comment`` of each Liberty library and at the head of the
+manifest. SPEF and GDS carry no such line, so the manifest is their record. A
+commit with uncommitted changes is marked ``-dirty``.
+
+The kit's extraction rules hold one model, which sign-off also uses at every
+corner, so the two SPEF files are the same extraction and the TT view is
+written from it too. There is no separate typical SPEF.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written in a session that loads only its own corner's Liberty
+and the macros' typical view. With several corners loaded, the fast view
+would take the slow clock-to-output and hide hold misses at the chip level.
+The session reads the layout, the parasitics and ``constraints/func.sdc``
+with propagated clocks, from a run-time copy without the
+``set_driving_cell`` line. A driver on ``clk`` would otherwise be counted
+into every arc of the view (about 25 ps), and the chip times its own
+drivers. The constraint file itself is unchanged, so sign-off and the layout
+flow read it as before.
+
+A view holds setup and hold arcs of every functional input against ``clk``
+or ``ring_clk``, clock-to-output arcs of every output, the clock insertion
+delay of both clocks, pin capacitances and limits. It leaves out the
+following:
+
+- On-chip variation. The delay arcs carry no derate, so the chip must apply
+  5% early and late to the block as sign-off does inside it.
+- The macros' own 10% derate, which no port path reaches. Paths through the
+  SRAMs rest on their typical-only views at every corner, so the minimum
+  period in each view is an estimate.
+- The ``shift`` mode. ``scan_en`` and ``test_mode`` are held at 0, so the
+  scan ports have pins but no arcs. ``reproj_shift.sdc`` gives the shift
+  budgets for flat timing.
+
+Constraints
+~~~~~~~~~~~
+
+``reproj.sdc`` is written with ``write_sdc`` from a functional session at
+SS, not copied from ``constraints/``. The constraint files source the
+sign-off command's helper for the mean clock arrival, which the chip does not
+have. The written file holds its result: every port delay refers to the
+clock pin of the register that the helper chose at SS
+(``-reference_pin``), and clocks are propagated. It serves flat timing with
+``reproj.v`` and the SPEF. Sign-off chooses that register afresh at each
+corner, so a flat run at FF can differ from sign-off by a few ps. The file
+keeps the driving cells and loads of the specification.
+
+Comparison with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` times the port paths of the SS and FF views in a
+chip-level wrapper and, under the same constraints, the flat block from its
+netlist and SPEF. The constraints drive every input with
+``BUFx4_ASAP7_75t_L``, load every output with 10 fF, apply 5% derates, and
+count each budget from a fixed latency after the clock pin. That latency is
+the one of sign-off's reference register (316.7 ps at SS, 200.2 ps at FF).
+Sign-off counts from that register's own early or late arrival instead, so
+its slack differs from both chip-level columns by up to about 20 ps. The
+view must be judged against the flat block.
+
+The figures come from the layout with ``final.def`` SHA-256
+``a9c3d8b2…``, built by ``make final`` and ``make handoff`` at the
+commit recorded in the manifest, and from the sign-off run
+``signoff run --only slack,clocks`` on the same layout. Slack and arrival
+are in ps, and the worst port of each group is shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 16 17 17
+
+   * - figure
+     - corner
+     - sign-off
+     - flat block, chip level
+     - view, chip level
+   * - ``clk`` minimum period (943 less the worst setup slack), estimate
+     - SS
+     - 878.0
+     -
+     - 878.2
+   * - ``comp_pixel`` clock-to-output, late
+     - SS
+     -
+     - 489.6
+     - 490.8
+   * - ``comp_pixel`` output setup slack
+     - SS
+     - 142.7
+     - 129.1
+     - 127.9
+   * - ``pose_ready`` output setup slack
+     - SS
+     - 271.6
+     - 253.3
+     - 251.8
+   * - ``comp_line_start`` setup slack
+     - SS
+     - 96.7
+     - 108.1
+     - 106.6
+   * - ``comp_frame_start`` setup slack
+     - SS
+     - 65.0
+     - 75.4
+     - 72.5
+   * - ``isp_*`` setup slack
+     - SS
+     - 236.4
+     - 243.6
+     - 244.4
+   * - ``comp_pixel`` clock-to-output, early
+     - FF
+     -
+     - 235.2
+     - 235.6
+   * - ``comp_pixel`` output hold slack
+     - FF
+     - 48.5
+     - 27.0
+     - 27.4
+   * - ``comp_line_start`` hold slack
+     - FF
+     - 22.9
+     - 49.5
+     - 50.6
+   * - ``isp_*`` hold slack
+     - FF
+     - 12.3
+     - 33.3
+     - 32.6
+   * - ``pose_*`` hold slack
+     - FF
+     - 11.8
+     - 36.1
+     - 36.0
+
+The views agree with the flat block within 3 ps on every port group, and
+the fast view carries the fast clock-to-output (235.6 ps against 398.9 ps
+early at SS). The layout tool's extraction gives 60.9 pF of wire capacitance
+against 56.1 pF in sign-off's, which costs about 4 ps of worst setup slack,
+so the SPEF and the views are slightly pessimistic against sign-off.
 
 Power
 -----
