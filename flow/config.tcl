@@ -68,8 +68,13 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 50
-set macro_tap_window 100
+set macro_feeder_buffer BUFx12f_ASAP7_75t_L
+set macro_feeder_spacing 90
+set macro_feeder_delay 25
 set macro_tap_tries 12
+set macro_lead_tolerance 8
+set macro_delay_buffer BUFx4_ASAP7_75t_L
+set macro_delay_limit 8
 set cts_setup_margin 65
 set cts_hold_margin 5
 

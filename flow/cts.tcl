@@ -96,17 +96,26 @@ proc clock_pins {net} {
 set clk_port_net [[$block findBTerm clk] getNet]
 set tree_pins [clock_pins $clk_port_net]
 
-# The macros of each row and the staging pair get a tree of their own, from a
-# root buffer amid their clock pins.
+# The macros of each half row and the staging pair get a tree of their own,
+# from a root buffer amid their clock pins.
 set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set core_centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
 set groups {}
 foreach macro $macros {
+  set box [$macro getBBox]
   if {[[$macro getMaster] getName] eq $staging_master} {
     dict lappend groups staging $macro
-  } elseif {[[$macro getBBox] yMin] > $core_middle} {
-    dict lappend groups north $macro
+    continue
+  }
+  if {[$box yMin] > $core_middle} {
+    set row north
   } else {
-    dict lappend groups south $macro
+    set row south
+  }
+  if {([$box xMin] + [$box xMax]) / 2 < $core_centre} {
+    dict lappend groups ${row}_west $macro
+  } else {
+    dict lappend groups ${row}_east $macro
   }
 }
 set group_nets {}
@@ -138,18 +147,46 @@ clock_tree_synthesis -clk_nets $group_nets -buf_list $tree_cells -max_skew $cloc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each group root is then moved onto a pin of the register tree and hung on
-# that pin's net, so the register tree takes no long branch. Of the pins
-# nearest the root and those whose arrival fits best, the one that brings the
-# group's macro clocks nearest macro_clock_lead ahead of the mean of the
-# registers that feed them is kept. The lead covers the macros' 50 ps hold.
-proc hang {root tap} {
-  lassign $tap net x y
-  set inst [$root getInst]
-  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
-  $inst setPlacementStatus PLACED
+# Each group root stays amid its macros and is fed from a net of the
+# register tree by a chain of feeder buffers, the first beside the tapped pin
+# so the register tree takes no long wire. Of the nets whose arrival leaves
+# room, the latest that does not bring the macro clocks later than
+# macro_clock_lead ahead of the mean of the registers that feed them is kept,
+# and delay buffers make up the rest. The lead covers the macros' 50 ps hold.
+proc hang {group root tap} {
+  global block feeders macro_feeder_buffer macro_feeder_spacing
+  foreach object [dict get $feeders $group] {
+    lassign $object kind handle
+    if {$kind eq "inst"} {
+      odb::dbInst_destroy $handle
+    } else {
+      odb::dbNet_destroy $handle
+    }
+  }
+  dict set feeders $group {}
   $root disconnect
-  $root connect $net
+
+  lassign $tap net x y
+  lassign [location $root] root_x root_y
+  set distance [expr {abs($root_x - $x) + abs($root_y - $y)}]
+  set count [expr {max(1, int(ceil($distance / $macro_feeder_spacing)))}]
+  set master [[ord::get_db] findMaster $macro_feeder_buffer]
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    set buffer [odb::dbInst_create $block $master macro_clock_${group}_feed$index]
+    $buffer setLocation [expr {round(1000 * ($x + $share * ($root_x - $x)))}] \
+      [expr {round(1000 * ($y + $share * ($root_y - $y)))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block macro_clock_${group}_feed${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    dict lappend feeders $group [list inst $buffer] [list net $output]
+    set input $output
+  }
+  $root connect $input
+  global_connect
   estimate_parasitics -placement
 }
 
@@ -180,7 +217,9 @@ foreach iterm $tree_pins {
     }
   }
 }
+set feeders [dict create]
 dict for {group members} $groups {
+  dict set feeders $group {}
   set times {}
   foreach macro $members {
     set data_pins [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
@@ -196,42 +235,76 @@ dict for {group members} $groups {
   set own_delay [dict get $own_delays $group]
   lassign [location $root] root_x root_y
 
+  # the pin of each tree net nearest the root, and the nets whose arrival
+  # with an estimate of the feeder comes nearest the target
   set nearest {}
   foreach iterm [concat $tree_pins $tree_drivers] {
     set net [$iterm getNet]
     if {![dict exists $tap_times $net]} continue
-    set time [dict get $tap_times $net]
-    if {abs($time + $own_delay - $target) > $macro_tap_window} continue
     lassign [location $iterm] x y
     set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-    if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 0]} {
-      dict set nearest $net [list $distance [list $net $x $y]]
+    set feed [expr {max(1, ceil($distance / $macro_feeder_spacing)) * $macro_feeder_delay}]
+    set room [expr {abs($target - [dict get $tap_times $net] - $own_delay - $feed)}]
+    if {![dict exists $nearest $net] || $distance < [lindex [dict get $nearest $net] 1]} {
+      dict set nearest $net [list $room $distance [list $net $x $y]]
     }
   }
-  set last [expr {$macro_tap_tries - 1}]
-  set candidates [lrange [lsort -real -index 0 [dict values $nearest]] 0 $last]
-  set predicted {}
-  foreach entry [dict values $nearest] {
-    set net [lindex $entry 1 0]
-    lappend predicted [list [expr {abs([dict get $tap_times $net] + $own_delay - $target)}] [lindex $entry 1]]
-  }
-  set candidates [concat $candidates [lrange [lsort -real -index 0 $predicted] 0 $last]]
-  set candidates [lsort -unique [lmap candidate $candidates {lindex $candidate 1}]]
+  set candidates [lrange [lsort -real -index 0 [dict values $nearest]] 0 [expr {$macro_tap_tries - 1}]]
   if {[llength $candidates] == 0} {
     error "no tap of the clk tree for the $group macros"
   }
+
+  # A tap that comes too early is made up with delay buffers below, one
+  # that comes late is not, so the latest tap that is not late is kept.
   set best ""
   set best_error 1e12
-  foreach tap $candidates {
-    hang $root $tap
-    set error [expr {abs([group_arrival $members] - $target)}]
+  foreach candidate $candidates {
+    set tap [lindex $candidate 2]
+    hang $group $root $tap
+    set error [expr {$target - [group_arrival $members]}]
+    puts [format "  tap %s at %.1f ps: group %.1f ps early" [[lindex $tap 0] getName] [dict get $tap_times [lindex $tap 0]] $error]
+    if {$error < -$macro_lead_tolerance} {
+      set error [expr {1e6 - $error}]
+    }
     if {$error < $best_error} {
       set best_error $error
       set best $tap
     }
   }
-  hang $root $best
-  puts [format "macro clocks %s: tree %.1f ps, tap %s" $group $own_delay [[lindex $best 0] getName]]
+  hang $group $root $best
+
+  # delay buffers ahead of the group root, while each brings it nearer
+  set delays 0
+  set error [expr {$target - [group_arrival $members]}]
+  set master [[ord::get_db] findMaster $macro_delay_buffer]
+  lassign [[$root getInst] getLocation] root_x root_y
+  while {$error > $macro_lead_tolerance && $delays < $macro_delay_limit} {
+    set input [$root getNet]
+    set buffer [odb::dbInst_create $block $master macro_clock_${group}_delay$delays]
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block macro_clock_${group}_delay${delays}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $root disconnect
+    $root connect $output
+    global_connect
+    estimate_parasitics -placement
+    set next [expr {$target - [group_arrival $members]}]
+    if {abs($next) >= abs($error)} {
+      $root disconnect
+      $root connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    set error $next
+    incr delays
+  }
+  puts [format "macro clocks %s: tree %.1f ps, tap %s, %d feeder and %d delay buffers" $group $own_delay \
+    [[lindex $best 0] getName] [expr {[llength [dict get $feeders $group]] / 2}] $delays]
   foreach macro $members {
     set time [arrival [$macro getName]/clk]
     puts [format "  %s: %.1f ps, %.1f ps ahead of the mean of its group's %d registers" [$macro getName] $time \
