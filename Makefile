@@ -15,6 +15,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/tech/layer_rc.mk
 include flow/handoff.mk
 
 # sign-off groups run in CI

@@ -10,8 +10,9 @@ tree builder in ``flow/cts.tcl`` from the listed clock cells
 stage stops on any other. Port registers, the per-macro address registers and
 the window register are not behind clock gates, as the RTL has them.
 
-Estimates before routing take the clock wires at the RC of M5
-(19 ohm/um), the slowest of the clock layers M4 to M7. The trees are built
+Estimates before routing take the clock wires at the clock figures of the
+fitted layer RC (30.3 ohm/um and 0.250 fF/um of Steiner length), which
+include the 1.57 times longer route that clock nets take. The trees are built
 with a skew limit of 30 ps, because the builder otherwise spends skew on
 timing, and with BUFx24 at the roots.
 

@@ -63,7 +63,6 @@ set setup_margin 100
 set repair_slvt 0
 
 # clock tree
-set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -38,9 +38,6 @@ proc location {iterm} {
   return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-# The tree is routed on M4 to M7, and M5 is the slowest of these.
-set_wire_rc -clock -layer $clock_wire_layer
-
 # Macro clock pins are taken off the clock while the register tree is built,
 # because the builder would balance them with the registers.
 set macros {}
