@@ -82,3 +82,9 @@ set route_setup_margin 25
 set route_hold_margin 3
 set route_slack_floor -20
 set filler_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# options of the layout tool, where tools/ names any
+set setup_repair_options {}
+if {[file exists tools/layout_options.tcl]} {
+  source tools/layout_options.tcl
+}

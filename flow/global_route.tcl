@@ -19,7 +19,7 @@ repair_design
 if {!$repair_slvt} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 source flow/shift_mode.tcl
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $route_hold_margin
