@@ -5,6 +5,13 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} else {
+  # The tree clocks each gate about 110 ps ahead of the registers that drive
+  # its enable, which ideal clocks do not show. Until the tree is built, the
+  # enables are held to the period less that lead.
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set_max_delay 833 -to [get_pins [get_full_name $gate]/ENA]
+  }
 }
 
 # Functional mode holds scan and test off. The layout flow sets

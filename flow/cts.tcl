@@ -67,8 +67,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# input pins of a clock network, through its buffers and gates
-proc clock_pins {net} {
+# input pins of a clock network, through its buffers and, unless told not
+# to, its gates
+proc clock_pins {net {through_gates 1}} {
   global tree_cells
   set pins {}
   set nets [list $net]
@@ -82,7 +83,7 @@ proc clock_pins {net} {
       lappend pins $iterm
       if {[lsearch -exact $tree_cells $master] >= 0} {
         lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend nets [[$inst findITerm GCLK] getNet]
       }
     }
@@ -91,7 +92,8 @@ proc clock_pins {net} {
 }
 
 set clk_port_net [[$block findBTerm clk] getNet]
-set tree_pins [clock_pins $clk_port_net]
+# Macros are tapped only from the part of the tree ahead of every clock gate.
+set tree_pins [clock_pins $clk_port_net 0]
 
 # The macros of each half row and the staging pair get a tree of their own,
 # from a root buffer amid their clock pins.
@@ -310,9 +312,13 @@ dict for {group members} $groups {
 }
 
 # Port budgets follow the tree from here on. The functional mode now holds
-# scan off as sign-off does, and the shift mode times the scan paths.
+# scan off as sign-off does, and the shift mode times the scan paths. The
+# bound on the gate enables stands only for ideal clocks and is dropped.
 set ::clock_tree_built 1
 unset ::scan_pins_free
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  unset_path_exceptions -to [get_pins [get_full_name $gate]/ENA]
+}
 read_sdc $sdc_file
 estimate_parasitics -placement
 report_worst_slack -max
@@ -323,7 +329,7 @@ repair_design
 if {!$repair_slvt} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_options
 source flow/shift_mode.tcl
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin
