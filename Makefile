@@ -33,9 +33,11 @@ check-floorplan: $(BUILD)/placed.def
 
 ci: mutants place equiv-placed early check-floorplan
 
-# the whole sign-off, then the project's own checks on the same layout
+# the whole sign-off, the hand-off views and the project's own checks on the
+# same layout
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	$(MAKE) handoff
 	$(MAKE) own-checks
 
 # supply bumps on the M9 straps of the routed layout

@@ -55,12 +55,13 @@ check-handoff: $(HANDOFF)/manifest.txt
 
 # Port paths of each view in a chip-level wrapper against the flat block,
 # under the same constraints. The budgets count from the latency of the
-# reference register in sign-off's run of the same layout (ps).
-HANDOFF_COMPARE := ss:316.7 ff:200.2
+# register that sign-off took as reference on the same layout.
+HANDOFF_COMPARE_CORNERS := ss ff
 
 handoff-compare: $(HANDOFF)/manifest.txt
-	@for entry in $(HANDOFF_COMPARE); do \
-	  IFS=: read -r corner latency <<< "$$entry"; \
+	@for corner in $(HANDOFF_COMPARE_CORNERS); do \
+	  latency=$$($(PYTHON) flow/reference_latency.py $(SIGNOFF_OUT) $$corner) || { echo "$$latency"; exit 1; }; \
+	  echo "$$corner: budgets from $$latency ps"; \
 	  for subject in view block; do \
 	    FLOW_BUILD=$(BUILD) HANDOFF_CORNER=$$corner HANDOFF_SUBJECT=$$subject HANDOFF_LATENCY=$$latency \
 	      $(PNR) flow/handoff_compare.tcl > $(HANDOFF_WORK)/compare_$${corner}_$$subject.log 2>&1 \

@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""usage: reference_latency.py SIGNOFF_OUT CORNER
+
+Prints, in ps, the clock latency of the register that sign-off chose as the
+reference of the clk port budgets in func at CORNER (SS, FF).
+"""
+
+import re
+import sys
+
+
+def main(arguments):
+    if len(arguments) != 2:
+        print(__doc__)
+        sys.exit(2)
+    folder, corner = arguments[0], arguments[1].upper()
+    timing = f"{folder}/timing/func/{corner}"
+    try:
+        constraints = open(f"{timing}/effective.sdc").read()
+        facts = open(f"{timing}/sta.tsv").read().splitlines()
+    except OSError as error:
+        sys.exit(f"FAIL {error}")
+    found = re.search(r"-clock \[get_clocks \{clk\}\] -max -add_delay -reference_pin \[get_pins \{([^}]+)\}\]",
+                      constraints)
+    if not found:
+        sys.exit(f"FAIL no reference pin of clk in {timing}/effective.sdc")
+    pin = found.group(1)
+    for line in facts:
+        fields = line.split("\t")
+        if fields[:3] == ["sink", "clk", pin]:
+            print(f"{1000 * float(fields[3]):.1f}")
+            return
+    sys.exit(f"FAIL no clock latency of {pin} in {timing}/sta.tsv")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
