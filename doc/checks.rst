@@ -203,8 +203,8 @@ The simulator command stands in ``tools/``.
 Results
 -------
 
-On the placed design of the present netlist (``placed.v``, ``placed.def``,
-``7_placed.odb``):
+On the layout recorded in Third full pass (commit c484bdd) and the output of
+its whole sign-off run (``build/signoff/record2``):
 
 .. list-table::
    :header-rows: 1
@@ -214,28 +214,33 @@ On the placed design of the present netlist (``placed.v``, ``placed.def``,
      - figures
    * - scan
      - pass
-     - chains of 918, 919, 919, 918, 919, 919, 919 flops on ``clk`` and 1,344
-       on ``ring_clk``, chains 1, 2, 4, 5 and 6 inverting; 7,775 of 7,783 flops
-       on chains, the 8 synchronizer flops off them
+     - chains of 925, 926, 926, 925, 926, 926, 926 flops on ``clk`` and 1,344
+       on ``ring_clk``, chains 0 and 3 inverting; 7,824 of 7,832 flops on
+       chains, the 8 synchronizer flops off them; every chain shifts without
+       error
    * - SLVT
      - pass
-     - 720 of 42,124 logic cells (1.71%), 1.11% with the 22,939 taps
+     - 2,023 of 48,826 logic cells (4.14%), 1.18% with taps, fill and decap
    * - barred cells
      - pass
-     - 7,775 scan flops, 21 clock gates in ``u_icg``, 8 synchronizer flops
+     - 7,824 scan flops, 21 clock gates in ``u_icg``, 8 synchronizer flops,
+       20,667 fill cells of the ``xp`` sizes
    * - clock cells
      - pass
-     - ``clk`` 6,457 clock pins behind 17 clock gates, ``ring_clk`` 1,348 behind 4
+     - ``clk`` 344 nets and 6,506 clock pins, ``ring_clk`` 91 nets and 1,348
+       clock pins, all driven by listed cells
    * - outline
      - pass
-     - core 337.2 x 438.2 um, aspect 1.299, utilization 52.2% (52.7% with taps)
+     - die 339.552 x 440.904 um, core aspect 1.300, utilization 52.6% (53.1%
+       with taps)
    * - margins
-     - fail
-     - placement slack list written (worst 115 ps), no tree database, no
-       routed database and no sign-off timing yet
+     - pass
+     - worst loss 91.1 ps (placement), 51.7 ps (tree), 2.9 ps (route);
+       medians 20.8, 4.1 and -6.7 ps
    * - RC
      - fail
-     - no routed database yet
+     - median capacitance error +6.0% over 3,526 nets (pass); 10 of the worst
+       1,000 endpoints differ by more than 37.7 ps, largest -49.0 ps
    * - four-state reset
      - pass
      - 510 samples, none unknown
@@ -279,6 +284,11 @@ Failure cases
      - a synchronizer model whose set and clear are not connected
        (``xprop/``)
      - ``pose_ready`` and ``comp_pixel_valid`` unknown after reset
+   * - hand-off views
+     - the views of ``make handoff`` with ``ring_out`` taken out of the LEF
+       and ``ring_clk`` no longer a clock pin of the FF view
+       (``handoff_views.tcl``)
+     - the missing LEF pin and the missing clock pin
 
 Limits of the checks
 --------------------

@@ -68,41 +68,58 @@ every corner, because its only timing view is typical. The macro clocks are
 therefore taken ahead of the registers that feed them, which gives that hold
 without delay cells and gives the read path the same time.
 
-The ten north macros, the ten south macros and the two staging macros each
-get a tree of their own, built by the tree builder from a root buffer
-(BUFx12f) amid their clock pins. The root is then moved onto a pin of the
-register tree of ``clk`` and hung on that pin's net, so the register tree
-takes no long branch. The candidates are the register tree nets nearest the
-root and those whose arrival fits best. Each is tried, and the one that
-brings the group's macro clocks nearest 50 ps (``macro_clock_lead``) ahead
-of the mean arrival of the registers that feed the group is kept.
+Each half of a strip row (five macros) and the staging pair get a tree of
+their own, built by the tree builder from a root buffer (BUFx12f) amid their
+clock pins. A root is fed from a net of the ``clk`` register tree ahead of
+every clock gate, through a chain of feeder buffers (BUFx12f, one every
+90 um) from beside the tapped pin to the root, so the register tree takes no
+long wire. The candidate nets are those whose arrival, with about 25 ps for
+each feeder, comes nearest the target, which is 50 ps (``macro_clock_lead``)
+ahead of the mean arrival of the registers that feed the group. Each is
+tried, the latest that brings the group no more than 8 ps late is kept, and
+single BUFx4 buffers ahead of the root make up an early arrival while each
+brings it nearer the target.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - own tree at SS (ps)
+     - tap
+     - feeder and delay buffers
      - lead over the feeding registers at SS (ps)
    * - staging pair
-     - 101
-     - 42
-   * - north row
-     - 174
-     - 23 to 27
-   * - south row
+     - 106
+     - ``clknet_2_0__f_clk``
+     - 2 and 0
+     - 53
+   * - north, west half
      - 139
-     - 12 to 16
+     - ``clknet_1_0_0_clk``
+     - 2 and 0
+     - 53 to 61
+   * - north, east half
+     - 119
+     - ``clknet_1_0_0_clk``
+     - 2 and 1
+     - 37 to 42
+   * - south, west half
+     - 106
+     - ``clknet_1_0_0_clk``
+     - 3 and 0
+     - 39 to 48
+   * - south, east half
+     - 101
+     - ``clknet_1_0_0_clk``
+     - 3 and 0
+     - 48 to 52
 
-These are estimates at the clock tree stage of the run recorded in First
-full pass, and rest on the typical-only macro views. The 50 ps lead is not
-reached in either strip row. The register tree has no net early enough near
-the row edges, where the macro clock pins lie, and a group tree over ten
-macros 290 um apart, each pin 25 fF, takes 140 to 175 ps on its own. The
-shortfall is made up by hold repair, which put 45 delay cells in front of
-macro pins. The choice of tap also depends on the tree that the builder
-makes: a rebuild after a change of the reset constraints gave leads of 42 ps
-(staging), -6 to -3 ps (north) and 71 to 77 ps (south). The planned lead is
-therefore not held by the flow yet.
+These are estimates at the clock tree stage of the layout recorded in Third
+full pass, and rest on the typical-only macro views. A whole row from one
+root took 140 to 175 ps on its own, too slow for any tap of the register
+tree, which left the north row late by 4 ps. The taps are looked for only
+ahead of the clock gates, because a macro behind a gate would be clocked
+only while its unit is enabled.
 
 Port registers
 --------------
@@ -144,15 +161,19 @@ Repair after the tree
 ---------------------
 
 Once the trees stand, ``::clock_tree_built`` is set and the constraints are
-read again, so that the port delays follow the tree. From here the
-functional mode holds scan off as sign-off does, and the shift mode
+read again, so that the port delays follow the tree. Before the tree, each
+clock gate enable is held to 833 ps, the period less the 110 ps by which the
+tree clocks the gates ahead of the registers. That bound is dropped here,
+because with propagated clocks the gate check itself counts the lead. From
+here the functional mode holds scan off as sign-off does, and the shift mode
 (``constraints/shift.sdc``) is loaded as a second pair of scenes by
 ``flow/shift_mode.tcl``. Setup is repaired in the functional mode toward a
 65 ps margin, the stage margin of the specification (section Timing
-budgets). Hold is then repaired in both modes at once with a 5 ps margin,
-which covers the skew that routing adds to the tree (the builder foresees
-up to 27 ps on ``clk``). Most of the hold cells go on scan paths, where a
-flop's output runs straight to its neighbour's scan input.
+budgets), on the cells of failing paths only, so that slack which paths had
+at placement is not given away for area. Hold is then repaired in both
+modes at once with a 5 ps margin, which covers the skew that routing adds to
+the tree. Most of the hold cells go on scan paths, where a flop's output
+runs straight to its neighbour's scan input.
 
 .. list-table::
    :header-rows: 1
@@ -162,26 +183,27 @@ flop's output runs straight to its neighbour's scan input.
      - hold WNS (ps)
      - hold cells added
    * - clock tree, before repair
-     - 88.0
-     - -36.3
+     - 65.5
+     - -38.2
      - 0
    * - clock tree, after repair
-     - 81.7
-     - 6.6
-     - 2,857
+     -
+     - 6.2
+     - 2,741
    * - global route, before repair
-     - 77.7
-     - -2.4
+     - 74.5
+     - -4.4
      - 0
    * - global route, after repair
-     - 53.6
-     - 8.5
-     - 1,947
+     - 61.1
+     - 7.1
+     - 2,050
 
 Setup figures are those of the functional mode, at the slow corner, on
-estimated wires, in the run recorded in First full pass. Setup falls at global
-routing, where the wires are longer than the placement estimate and the hold
-cells add load. The shift mode misses setup
+estimated wires, in the layout recorded in Third full pass; the hold figures
+after repair include the shift mode. At global routing the repair again pads
+about 2,000 scan paths whose hold slack fell under the 3 ps margin of that
+stage on the routed clock estimate. The shift mode misses setup
 by about 1.45 ns on one path, from ``rst_n`` to ``pose_ready``, whose
 one-period bound on reset paths is shorter than the 2 ns output budget of
 that mode. That is a matter of the constraints and is left to reports.

@@ -226,15 +226,21 @@ from a flop of the other clock, is moved away from the end of its chain.
      - flops per chain
    * - 0 to 6
      - ``clk``
-     - 907 or 908
+     - 925 or 926
    * - 7
      - ``ring_clk``
      - 1,344
 
-The seven ``clk`` chains differ by one flop. The ``ring_clk`` chain is 1.48
+The seven ``clk`` chains differ by one flop. The ``ring_clk`` chain is 1.45
 times as long, because the ring domain has 1,344 flops and a chain must keep
 to one clock without lockup latches, so the 10% balance holds among the
-``clk`` chains only.
+``clk`` chains only. The ring domain holds the 492-bit shift frame, the
+348-bit configuration, the 348-bit snapshot that stays still during a
+transfer to the core, and the 144-bit status copy. The seven ``clk`` chains
+share 6,480 flops, so one chain per clock balances within 10% only if the
+ring domain has at most about 1,020 flops. The other way, part of the ring
+domain on a ``clk`` chain behind a lockup latch, would need both clocks
+driven in phase in shift mode, which the interface does not state.
 
 Placement
 ---------

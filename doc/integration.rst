@@ -194,9 +194,9 @@ Constraints
 
 ``reproj.sdc`` is written with ``write_sdc`` from a functional session at
 SS, not copied from ``constraints/``. The constraint files source the
-sign-off command's helper for the mean clock arrival, which the chip does not
-have. The written file holds its result: every port delay refers to the
-clock pin of the register that the helper chose at SS
+sign-off command's procedures for the mean clock arrival, which the chip
+does not have. The written file holds their result: every port delay refers
+to the clock pin of the register that they chose at SS
 (``-reference_pin``), and clocks are propagated. It serves flat timing with
 ``reproj.v`` and the SPEF. Sign-off chooses that register afresh at each
 corner, so a flat run at FF can differ from sign-off by a few ps. The file
@@ -210,16 +210,17 @@ chip-level wrapper and, under the same constraints, the flat block from its
 netlist and SPEF. The constraints drive every input with
 ``BUFx4_ASAP7_75t_L``, load every output with 10 fF, apply 5% derates, and
 count each budget from a fixed latency after the clock pin. That latency is
-the one of sign-off's reference register (316.7 ps at SS, 200.2 ps at FF).
-Sign-off counts from that register's own early or late arrival instead, so
-its slack differs from both chip-level columns by up to about 20 ps. The
-view must be judged against the flat block.
+the clock latency of the register that sign-off took as the reference of the
+port budgets on the same layout, read from the sign-off output by
+``flow/reference_latency.py`` (360.9 ps at SS and 239.8 ps at FF in the run
+below). Sign-off counts from that register's own early or late arrival
+instead, so its slack differs from both chip-level columns by 20 to 30 ps.
+The view must be judged against the flat block.
 
-The figures come from the layout with ``final.def`` SHA-256
-``a9c3d8b2…``, built by ``make final`` and ``make handoff`` at the
-commit recorded in the manifest, and from the sign-off run
-``signoff run --only slack,clocks`` on the same layout. Slack and arrival
-are in ps, and the worst port of each group is shown.
+The figures come from the layout recorded in Third full pass (``final.def``
+SHA-256 ``cf6d720a…``, commit c484bdd), with ``make handoff handoff-compare``
+run on it against the sign-off output of that run. Slack and arrival are in
+ps, and the worst port of each group is shown.
 
 .. list-table::
    :header-rows: 1
@@ -232,70 +233,78 @@ are in ps, and the worst port of each group is shown.
      - view, chip level
    * - ``clk`` minimum period (943 less the worst setup slack), estimate
      - SS
-     - 878.0
-     -
-     - 878.2
-   * - ``comp_pixel`` clock-to-output, late
+     - 892.6
+     - 
+     - 901.7
+   * - ``comp_pixel`` arrival at the port, late
      - SS
-     -
-     - 489.6
-     - 490.8
+     - 
+     - 575.7
+     - 581.5
    * - ``comp_pixel`` output setup slack
      - SS
-     - 142.7
-     - 129.1
-     - 127.9
+     - 115.7
+     - 87.2
+     - 81.4
    * - ``pose_ready`` output setup slack
      - SS
-     - 271.6
-     - 253.3
-     - 251.8
+     - 149.4
+     - 208.3
+     - 202.5
    * - ``comp_line_start`` setup slack
      - SS
-     - 96.7
-     - 108.1
-     - 106.6
+     - 59.8
+     - 82.0
+     - 79.4
    * - ``comp_frame_start`` setup slack
      - SS
-     - 65.0
-     - 75.4
-     - 72.5
+     - 59.4
+     - 84.1
+     - 84.0
    * - ``isp_*`` setup slack
      - SS
-     - 236.4
-     - 243.6
-     - 244.4
-   * - ``comp_pixel`` clock-to-output, early
+     - 191.5
+     - 217.8
+     - 222.3
+   * - ``pose_*`` input setup slack
+     - SS
+     - 123.7
+     - 149.2
+     - 152.0
+   * - ``comp_pixel`` arrival at the port, early
      - FF
-     -
-     - 235.2
-     - 235.6
+     - 
+     - 289.6
+     - 292.6
    * - ``comp_pixel`` output hold slack
      - FF
-     - 48.5
-     - 27.0
-     - 27.4
+     - 62.5
+     - 41.8
+     - 44.8
    * - ``comp_line_start`` hold slack
      - FF
-     - 22.9
-     - 49.5
-     - 50.6
+     - 36.4
+     - 58.8
+     - 59.3
+   * - ``comp_frame_start`` hold slack
+     - FF
+     - 29.4
+     - 50.2
+     - 50.1
    * - ``isp_*`` hold slack
      - FF
-     - 12.3
-     - 33.3
-     - 32.6
-   * - ``pose_*`` hold slack
+     - 26.2
+     - 45.1
+     - 41.5
+   * - ``pose_*`` input hold slack
      - FF
-     - 11.8
-     - 36.1
-     - 36.0
+     - 20.7
+     - 42.3
+     - 39.3
 
-The views agree with the flat block within 3 ps on every port group, and
-the fast view carries the fast clock-to-output (235.6 ps against 398.9 ps
-early at SS). The layout tool's extraction gives 60.9 pF of wire capacitance
-against 56.1 pF in sign-off's, which costs about 4 ps of worst setup slack,
-so the SPEF and the views are slightly pessimistic against sign-off.
+The views agree with the flat block within 6 ps on every port group, and
+the fast view carries the fast arrival at the ports (292.6 ps against
+462.9 ps early at SS).
 
 Power
 -----

@@ -629,7 +629,13 @@ stages can still lose.
      - 25
 
 The margins are revised from the measured loss between each stage and
-sign-off on the worst 1,000 endpoints.
+sign-off on the worst 1,000 endpoints. On the layout recorded in Third full
+pass the worst loss is 91.1 ps from placement, 51.7 ps from the tree and
+2.9 ps from routing, so the margins stand. Two losses that the table does
+not list are held down by the flow. Repair after placement changes only the
+cells of failing paths, so slack that paths had at placement is not given
+away for area, and before the tree each clock gate enable is held to the
+period less the 110 ps by which the tree clocks the gates early.
 
 Fixed-point formats
 -------------------
