@@ -5,3 +5,8 @@
 # at placement, and endpoints then lost up to 200 ps between placement and
 # sign-off.
 set setup_repair_options {-few_cells}
+
+# On the global routes, hold repair pads only the ends that miss its margin.
+# By default it also kept slack in hand at ends that met it, and padded about
+# 2,000 scan paths a second time after the tree stage had padded them.
+set hold_repair_options {-hold_missed_only}
