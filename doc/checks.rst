@@ -203,8 +203,8 @@ The simulator command stands in ``tools/``.
 Results
 -------
 
-On the layout recorded in Third full pass (commit c484bdd) and the output of
-its whole sign-off run (``build/signoff/record2``):
+On the layout recorded in Fourth full pass (commit 8175755) and the output
+of its whole sign-off run (``build/signoff/record3``):
 
 .. list-table::
    :header-rows: 1
@@ -220,27 +220,27 @@ its whole sign-off run (``build/signoff/record2``):
        error
    * - SLVT
      - pass
-     - 2,023 of 48,826 logic cells (4.14%), 1.18% with taps, fill and decap
+     - 2,023 of 46,982 logic cells (4.31%), 1.19% with taps, fill and decap
    * - barred cells
      - pass
      - 7,824 scan flops, 21 clock gates in ``u_icg``, 8 synchronizer flops,
-       20,667 fill cells of the ``xp`` sizes
+       20,604 fill cells of the ``xp`` sizes
    * - clock cells
      - pass
      - ``clk`` 344 nets and 6,506 clock pins, ``ring_clk`` 91 nets and 1,348
        clock pins, all driven by listed cells
    * - outline
      - pass
-     - die 339.552 x 440.904 um, core aspect 1.300, utilization 52.6% (53.1%
+     - die 339.552 x 440.904 um, core aspect 1.300, utilization 52.5% (53.0%
        with taps)
    * - margins
      - pass
-     - worst loss 91.1 ps (placement), 51.7 ps (tree), 2.9 ps (route);
-       medians 20.8, 4.1 and -6.7 ps
+     - worst loss 95.1 ps (placement), 44.5 ps (tree), 20.9 ps (route);
+       medians 20.2, 2.4 and -6.7 ps
    * - RC
      - fail
-     - median capacitance error +6.0% over 3,526 nets (pass); 10 of the worst
-       1,000 endpoints differ by more than 37.7 ps, largest -49.0 ps
+     - median capacitance error +5.6% over 3,512 nets (pass); 10 of the worst
+       1,000 endpoints differ by more than 37.7 ps, largest -47.2 ps
    * - four-state reset
      - pass
      - 510 samples, none unknown

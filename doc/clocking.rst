@@ -114,7 +114,7 @@ brings it nearer the target.
      - 3 and 0
      - 48 to 52
 
-These are estimates at the clock tree stage of the layout recorded in Third
+These are estimates at the clock tree stage of the layout recorded in Fourth
 full pass, and rest on the typical-only macro views. A whole row from one
 root took 140 to 175 ps on its own, too slow for any tap of the register
 tree, which left the north row late by 4 ps. The taps are looked for only
@@ -195,15 +195,17 @@ runs straight to its neighbour's scan input.
      - -4.4
      - 0
    * - global route, after repair
-     - 61.1
-     - 7.1
-     - 2,050
+     - 74.5
+     - 7.9
+     - 206
 
 Setup figures are those of the functional mode, at the slow corner, on
-estimated wires, in the layout recorded in Third full pass; the hold figures
-after repair include the shift mode. At global routing the repair again pads
-about 2,000 scan paths whose hold slack fell under the 3 ps margin of that
-stage on the routed clock estimate. The shift mode misses setup
+estimated wires, in the layout recorded in Fourth full pass; the hold figures
+after repair include the shift mode. At global routing hold is repaired to
+an 8 ps margin, which keeps hold at the routed block for the chip level, and
+only the ends under that margin are padded. Padding every end that met the
+margin as well added about 2,000 delay cells to scan paths that the tree
+stage had padded already. The shift mode misses setup
 by about 1.45 ns on one path, from ``rst_n`` to ``pose_ready``, whose
 one-period bound on reset paths is shorter than the 2 ns output budget of
 that mode. That is a matter of the constraints and is left to reports.

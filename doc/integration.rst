@@ -212,13 +212,13 @@ netlist and SPEF. The constraints drive every input with
 count each budget from a fixed latency after the clock pin. That latency is
 the clock latency of the register that sign-off took as the reference of the
 port budgets on the same layout, read from the sign-off output by
-``flow/reference_latency.py`` (360.9 ps at SS and 239.8 ps at FF in the run
+``flow/reference_latency.py`` (360.5 ps at SS and 239.4 ps at FF in the run
 below). Sign-off counts from that register's own early or late arrival
 instead, so its slack differs from both chip-level columns by 20 to 30 ps.
 The view must be judged against the flat block.
 
-The figures come from the layout recorded in Third full pass (``final.def``
-SHA-256 ``cf6d720a…``, commit c484bdd), with ``make handoff handoff-compare``
+The figures come from the layout recorded in Fourth full pass (``final.def``
+SHA-256 ``457dd2aa…``, commit 8175755), with ``make handoff handoff-compare``
 run on it against the sign-off output of that run. Slack and arrival are in
 ps, and the worst port of each group is shown.
 
@@ -233,78 +233,78 @@ ps, and the worst port of each group is shown.
      - view, chip level
    * - ``clk`` minimum period (943 less the worst setup slack), estimate
      - SS
-     - 892.6
+     - 883.2
      - 
-     - 901.7
+     - 890.6
    * - ``comp_pixel`` arrival at the port, late
      - SS
      - 
-     - 575.7
-     - 581.5
+     - 575.8
+     - 581.6
    * - ``comp_pixel`` output setup slack
      - SS
-     - 115.7
-     - 87.2
-     - 81.4
+     - 116.0
+     - 86.7
+     - 80.9
    * - ``pose_ready`` output setup slack
      - SS
-     - 149.4
-     - 208.3
-     - 202.5
+     - 154.2
+     - 212.1
+     - 206.3
    * - ``comp_line_start`` setup slack
      - SS
-     - 59.8
-     - 82.0
-     - 79.4
+     - 86.6
+     - 111.3
+     - 108.7
    * - ``comp_frame_start`` setup slack
      - SS
-     - 59.4
-     - 84.1
-     - 84.0
+     - 70.5
+     - 96.4
+     - 96.3
    * - ``isp_*`` setup slack
      - SS
-     - 191.5
-     - 217.8
-     - 222.3
+     - 234.0
+     - 260.0
+     - 264.5
    * - ``pose_*`` input setup slack
      - SS
-     - 123.7
-     - 149.2
-     - 152.0
+     - 121.6
+     - 147.0
+     - 149.8
    * - ``comp_pixel`` arrival at the port, early
      - FF
      - 
-     - 289.6
-     - 292.6
+     - 290.3
+     - 293.3
    * - ``comp_pixel`` output hold slack
      - FF
-     - 62.5
-     - 41.8
-     - 44.8
+     - 62.9
+     - 42.9
+     - 45.9
    * - ``comp_line_start`` hold slack
      - FF
-     - 36.4
-     - 58.8
-     - 59.3
+     - 24.2
+     - 45.2
+     - 45.7
    * - ``comp_frame_start`` hold slack
      - FF
-     - 29.4
-     - 50.2
-     - 50.1
+     - 23.9
+     - 44.3
+     - 44.3
    * - ``isp_*`` hold slack
      - FF
-     - 26.2
-     - 45.1
-     - 41.5
+     - 12.3
+     - 33.2
+     - 29.6
    * - ``pose_*`` input hold slack
      - FF
-     - 20.7
-     - 42.3
-     - 39.3
+     - 11.3
+     - 33.3
+     - 30.1
 
 The views agree with the flat block within 6 ps on every port group, and
-the fast view carries the fast arrival at the ports (292.6 ps against
-462.9 ps early at SS).
+the fast view carries the fast arrival at the ports (293.3 ps against
+464.4 ps early at SS).
 
 Power
 -----

@@ -629,9 +629,9 @@ stages can still lose.
      - 25
 
 The margins are revised from the measured loss between each stage and
-sign-off on the worst 1,000 endpoints. On the layout recorded in Third full
-pass the worst loss is 91.1 ps from placement, 51.7 ps from the tree and
-2.9 ps from routing, so the margins stand. Two losses that the table does
+sign-off on the worst 1,000 endpoints. On the layout recorded in Fourth full
+pass the worst loss is 95.1 ps from placement, 44.5 ps from the tree and
+20.9 ps from routing, so the margins stand. Two losses that the table does
 not list are held down by the flow. Repair after placement changes only the
 cells of failing paths, so slack that paths had at placement is not given
 away for area, and before the tree each clock gate enable is held to the

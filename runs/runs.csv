@@ -12,3 +12,6 @@ signoff_slack_clocks_electrical,fc,343d9dc,67.6,0,8.1,,,78381,
 signoff_slack_clocks_electrical,icg2,trial,-18.9,,8.2,,,,
 signoff_slack_clocks_electrical,icg3,c484bdd,50.4,0,6.7,,,78518,48826
 signoff,third_full_pass,c484bdd,50.4,0,6.7,0,0,77848,48826
+signoff_slack_clocks_electrical,hmo,trial,59.7,0,3.5,,,78347,
+signoff_slack_clocks_electrical,hmo8,8175755,59.8,0,6.2,,,78361,46982
+signoff,fourth_full_pass,8175755,59.8,0,6.2,0,0,77691,46982

@@ -84,12 +84,13 @@ fails on any other missing net. On the layout of icg3 the median
 capacitance error is +6.0%, within the 10% target, but 10 of the worst
 1,000 endpoints still differ by more than 37.7 ps (largest -49.0 ps at
 ``u_strip.g_bank[3].enable``). Those endpoints lie at both ends of the
-spread: paths to the per-macro registers of the strip rows, whose nets
-detour around the macros, read up to 49 ps slower after extraction, and
-paths in slice setup with sparsely coupled nets up to 44 ps faster. A
-single wire figure for the placement estimate cannot narrow a spread of
-93 ps to the 75 ps window, and an estimate from the global routes was
-worse (42 endpoints over, median +11.9 ps).
+spread: paths to the per-macro registers of the strip rows, whose long nets
+run through the sparsely used channels beside the macros, read up to 49 ps
+faster after extraction than estimated, and paths in slice setup, in the
+densest part of the spine, up to 44 ps slower. A single wire figure for the
+placement estimate cannot narrow a spread of 93 ps to the 75 ps window, and
+an estimate from the global routes was worse (42 endpoints over, median
++11.9 ps).
 
 Macro clocks
 ------------
