@@ -13,7 +13,7 @@ set mode $::env(HANDOFF_MODE)
 
 # The constraints are read as sign-off reads them, at the slow corner, and
 # written flat. The port delays then name the register that the sign-off
-# helper chose as the mean clock arrival, and the file needs no helper.
+# procedures chose at the mean clock arrival, and the file needs none of them.
 read_db $build_dir/final.odb
 foreach file [lsort [glob $tech_build/lib/ss/*.lib]] {
   read_liberty $file
