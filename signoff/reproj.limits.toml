@@ -80,3 +80,8 @@ max = 30
 [[goal]]
 figure = "bench_row_span_cycles"
 max = 2048
+
+# outline fixed at RTL freeze: die 339.552 x 440.904 um, core 337.392 x 438.750 um
+[[goal]]
+figure = "die_area_um2"
+max = 149710
