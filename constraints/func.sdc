@@ -70,12 +70,12 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out]
 # ports. Once the scan flops are in, the ports get delays only so that the
 # timer sees their paths, and those paths are cut.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
-  set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-  set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+  set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
   set_input_delay {*}$core_edge 0 $core_chain_inputs
   set_output_delay {*}$core_edge 0 $core_chain_outputs
-  set_input_delay {*}$ring_edge 0 [get_ports {scan_in[7]}]
-  set_output_delay {*}$ring_edge 0 [get_ports {scan_out[7]}]
+  set_input_delay {*}$ring_edge 0 [get_ports {scan_in[6] scan_in[7]}]
+  set_output_delay {*}$ring_edge 0 [get_ports {scan_out[6] scan_out[7]}]
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
 }

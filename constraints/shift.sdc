@@ -28,17 +28,17 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-# ports on clk: chains 0 to 6 and the functional ports
-set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] isp_* pose_valid pose_last pose_data[*] comp_line_start comp_frame_start}]
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] pose_ready comp_pixel_valid comp_pixel[*]}]
+# ports on clk: chains 0 to 5 and the functional ports
+set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] isp_* pose_valid pose_last pose_data[*] comp_line_start comp_frame_start}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] pose_ready comp_pixel_valid comp_pixel[*]}]
 set_input_delay {*}$core_edge -max 2000 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max 2000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
-# ports on ring_clk: chain 7 and the ring
-set ring_inputs [get_ports {scan_in[7] ring_in ring_shift ring_update ring_capture}]
-set ring_outputs [get_ports {scan_out[7] ring_out}]
+# ports on ring_clk: chains 6 and 7 and the ring
+set ring_inputs [get_ports {scan_in[6] scan_in[7] ring_in ring_shift ring_update ring_capture}]
+set ring_outputs [get_ports {scan_out[6] scan_out[7] ring_out}]
 set_input_delay {*}$ring_edge -max 2000 $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 2000 $ring_outputs

@@ -48,8 +48,8 @@ set tap_distance 25
 set tap_reach 30
 
 # scan
-set scan_chains_core 7
-set scan_chains_ring 1
+set scan_chains_core 6
+set scan_chains_ring 2
 set scan_balance 0.10
 set reset_sync_master DFFASRHQNx1_ASAP7_75t_L
 

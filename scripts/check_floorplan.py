@@ -353,12 +353,13 @@ def main(build):
     print("chain lengths " + " ".join(str(length) for length in lengths))
     if scan_flops - chained:
         fail(f"{len(scan_flops - chained)} scan flops are on no chain")
-    core_chains = lengths[: int(config["scan_chains_core"])]
+    core_count = int(config["scan_chains_core"])
     balance = float(config["scan_balance"])
-    if core_chains and min(core_chains) > 0 and max(core_chains) / min(core_chains) > 1 + balance:
-        fail(f"clk chains differ by more than {100 * balance:.0f}%: {min(core_chains)} to {max(core_chains)}")
-    if core_chains and min(core_chains) > 0:
-        print(f"ring chain {lengths[-1]} flops, {lengths[-1] / (sum(core_chains) / len(core_chains)):.2f} times a clk chain")
+    for clock, group in (("clk", lengths[:core_count]), ("ring_clk", lengths[core_count:])):
+        if not group or min(group) == 0:
+            fail(f"{clock} has an empty chain or none")
+        elif max(group) / min(group) > 1 + balance:
+            fail(f"{clock} chains differ by more than {100 * balance:.0f}%: {min(group)} to {max(group)}")
 
     # scan enable reaches every SE pin through buffers and inverter pairs
     check("scan enable")

@@ -15,7 +15,6 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import fail, finish, liberty_files, need, read_netlist, stop, tcl_settings
 
-CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
 PATTERN_EXTRA = 96
 
 
@@ -200,9 +199,9 @@ def main(arguments):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     config = tcl_settings(os.path.join(root, "flow", "config.tcl"))
     sync_master = config["reset_sync_master"]
-    chain_count = int(config["scan_chains_core"]) + int(config["scan_chains_ring"])
-    if chain_count != len(CHAIN_CLOCKS):
-        stop(f"the settings give {chain_count} chains, the check knows {len(CHAIN_CLOCKS)}")
+    global CHAIN_CLOCKS
+    CHAIN_CLOCKS = ["clk"] * int(config["scan_chains_core"]) + ["ring_clk"] * int(config["scan_chains_ring"])
+    chain_count = len(CHAIN_CLOCKS)
 
     top, ports, instances = read_netlist(netlist)
     cells = read_liberty(liberty_files(liberty_dir))
