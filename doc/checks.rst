@@ -66,8 +66,9 @@ port. The chain length is the number of flops found, and the polarity is
 worked out from the Liberty functions. Every ``SDFH`` stage has only ``QN``,
 so each flop inverts, and each inverter between stages inverts again. The
 clock of every flop is traced back to its port through buffers, inverters
-and clock gates, and chains 0 to 6 must be on ``clk`` and chain 7 on
-``ring_clk`` (Specification, Clocks, test and power).
+and clock gates, and chains 0 to 5 must be on ``clk`` and chains 6 and 7 on
+``ring_clk`` (Specification, Clocks, test and power). The split is read from
+the flow settings.
 
 The script then writes a model of every cell that the netlist uses from the
 functions, flip-flop and clock gate groups of the TT Liberty copies into
@@ -77,7 +78,7 @@ testbench's own models. A generated testbench holds ``scan_en``,
 ``test_mode`` and both reset pins high and shifts a pattern 96 bits longer
 than its chain into each ``scan_in``. The pattern starts with eight
 alternating bits and a walking one and continues at random. The ``clk``
-chains shift first with ``ring_clk`` stopped, then the ring chain with
+chains shift first with ``ring_clk`` stopped, then the ring chains with
 ``clk`` stopped, so a flop on the wrong clock breaks its chain. After edge
 *k*, ``scan_out[i]`` must equal bit *k* - *L* of its pattern, inverted where
 the chain inverts, for every *k* from the chain length *L* on. A chain one
@@ -261,6 +262,10 @@ Failure cases
      - ``placed.v`` with the ``SE`` pin of one scan flop tied low
        (``scan_enable_cut.py``)
      - chain 3 shifted 1,014 bits through 918 flops, 51 wrong
+   * - chain split
+     - the placed layout against settings that claim five ``clk`` chains and
+       three ``ring_clk`` chains
+     - ``ring_clk`` chains differ by more than 10%: 672 to 1080
    * - SLVT
      - ``slvt.v``, two SLVT cells among five
      - SLVT share 40.00% is over 32%

@@ -167,3 +167,29 @@ specification now carries. Bench runs are named by their ``+test`` argument.
        drives synchronous resets and clock-gate enables. Only the immediate
        output blocks the ports.
      - ``+test=reset_sweep``, the four-state reset simulation
+
+After the first full pass
+-------------------------
+
+The scan split was reviewed again against the flop counts of the placed
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The scan split ignored the measured flop counts. The ring domain holds
+       1,344 flops (shift frame, configuration, snapshot and status copy), so
+       its one chain was 1.45 times each of the seven ``clk`` chains (925 or
+       926 flops) and set the shift time of every pattern.
+     - medium
+     - Six chains on ``clk`` and two on ``ring_clk``, each clock's chains
+       within 10% of each other. The longest chain has 1,080 flops, and no
+       chain crosses clocks, so no lockup latch is needed.
+     - the floorplan and scan check (chain lengths by clock) and the scan
+       shift simulation through all eight chains on the final netlist, fifth
+       full pass

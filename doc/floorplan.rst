@@ -211,9 +211,9 @@ same polarity, so the logic is unchanged. The scan enable of every scan flop
 is tied to ``scan_en``, and placement repair builds its buffer tree.
 
 The chains are stitched after global placement. Flops are sorted into their
-root clock through clock gates and clock buffers. The ``clk`` flops are split
-into seven stripes of equal count from west to east, and the ``ring_clk``
-flops form one chain. Each chain runs up the west half of its stripe and down
+root clock through clock gates and clock buffers. The flops of each clock
+are split into stripes of equal count from west to east, six for ``clk`` and
+two for ``ring_clk``. Each chain runs up the west half of its stripe and down
 the east half, snaking across bands of 10 um, so both of its ends lie near
 the south pins. A synchronizer's first stage, found as a flop whose data come
 from a flop of the other clock, is moved away from the end of its chain.
@@ -224,23 +224,21 @@ from a flop of the other clock, is moved away from the end of its chain.
    * - chains
      - clock
      - flops per chain
-   * - 0 to 6
+   * - 0 to 5
      - ``clk``
-     - 925 or 926
-   * - 7
+     - 1,080
+   * - 6 and 7
      - ``ring_clk``
-     - 1,344
+     - 672
 
-The seven ``clk`` chains differ by one flop. The ``ring_clk`` chain is 1.45
-times as long, because the ring domain has 1,344 flops and a chain must keep
-to one clock without lockup latches, so the 10% balance holds among the
-``clk`` chains only. The ring domain holds the 492-bit shift frame, the
-348-bit configuration, the 348-bit snapshot that stays still during a
-transfer to the core, and the 144-bit status copy. The seven ``clk`` chains
-share 6,480 flops, so one chain per clock balances within 10% only if the
-ring domain has at most about 1,020 flops. The other way, part of the ring
-domain on a ``clk`` chain behind a lockup latch, would need both clocks
-driven in phase in shift mode, which the interface does not state.
+The split follows the flop count of each domain. The ``clk`` domain has 6,480
+scan flops and the ring domain 1,344 (the 492-bit shift frame, the 348-bit
+configuration, the 348-bit snapshot that stays still during a transfer to the
+core, and the 144-bit status copy). With seven ``clk`` chains and one ring
+chain, the ring chain was 1.45 times as long as the others and set the shift
+time of every pattern. Six and two give a longest chain of 1,080 flops, and
+no chain crosses clocks, so no lockup latch is needed. The figures are from
+the scan stitch of the fifth full pass.
 
 Placement
 ---------

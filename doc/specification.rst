@@ -124,7 +124,7 @@ port's side and its budget in ``func``.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - ``clk`` (chains 0 to 6), ``ring_clk`` (chain 7)
+     - ``clk`` (chains 0 to 5), ``ring_clk`` (chains 6 and 7)
      - south
      - ``shift`` only
 
@@ -495,10 +495,11 @@ Clocks, test and power
    * - ``ring_clk`` tree
      - a small tree over the ring chain at the north centre
    * - scan
-     - every flop except the reset synchronizers is a scan flop, in 7 chains on
-       ``clk`` and 1 on ``ring_clk``, stitched by location after global
-       placement, with lengths within 10%. No chain ends on the first stage of
-       a synchronizer.
+     - every flop except the reset synchronizers is a scan flop, in 6 chains on
+       ``clk`` and 2 on ``ring_clk``, stitched by location after global
+       placement. Each clock's chains are within 10% of each other, and no
+       chain crosses clocks, so no lockup latch is needed. No chain ends on the
+       first stage of a synchronizer.
    * - resets in test
      - ``test_mode`` selects each reset pin in place of its synchronizer output
    * - power grid

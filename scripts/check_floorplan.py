@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""usage: check_floorplan.py BUILD_DIR"""
+"""usage: check_floorplan.py BUILD_DIR [SETTINGS]
+
+SETTINGS defaults to flow/config.tcl.
+"""
 
 import bisect
 import glob
@@ -105,9 +108,9 @@ def read_def(path):
     return design
 
 
-def main(build):
+def main(build, settings=None):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    config = tcl_settings(os.path.join(root, "flow", "config.tcl"))
+    config = tcl_settings(settings or os.path.join(root, "flow", "config.tcl"))
     tech = open(need(os.path.join(root, "flow", "tech", "layers.tcl"))).read()
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     sizes = lef_sizes(platform)
@@ -387,10 +390,10 @@ def main(build):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
+    if len(sys.argv) not in (2, 3):
         print(__doc__)
         sys.exit(2)
-    main(sys.argv[1])
+    main(*sys.argv[1:])
     failed = sum(1 for count in checks.values() if count)
     print(f"{len(checks) - failed} passed, {failed} failed")
     sys.exit(1 if failures else 0)

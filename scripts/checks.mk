@@ -87,6 +87,9 @@ check-cases: $(TECH_BUILD)/prepared
 	$(PYTHON) tests/cases/scan_enable_cut.py $(BUILD)/placed.v $(CASE_BUILD)/scan_enable_cut.v
 	$(call expect_failure,scan,$(PYTHON) scripts/check_scan.py $(CASE_BUILD)/scan_enable_cut.v $(TECH_BUILD)/lib/tt \
 	  $(CASE_BUILD)/scan $(SCAN_MACRO_MODELS) -- $(SCAN_SIM))
+	sed -e 's/^set scan_chains_core .*/set scan_chains_core 5/' -e 's/^set scan_chains_ring .*/set scan_chains_ring 3/' \
+	  flow/config.tcl > $(CASE_BUILD)/chain_split.tcl
+	$(call expect_failure,chain_split,$(PYTHON) scripts/check_floorplan.py $(BUILD) $(CASE_BUILD)/chain_split.tcl)
 	$(call expect_failure,slvt,$(PYTHON) scripts/check_slvt.py tests/cases/slvt.v $(SLVT_LIMIT))
 	$(call expect_failure,dont_use,$(PYTHON) scripts/check_dont_use.py tests/cases/dont_use.v)
 	CHECK_LAYOUT=$(BUILD)/7_placed.odb CHECK_OUTPUT=$(CASE_BUILD)/clock_cell_resized.odb \
