@@ -3,7 +3,77 @@ Integration notes
 
 ``reproj`` is a hard block with one engine per instance. The SoC places two
 of them, one per eye, and each has its own camera stream, pose port, ring and
-compositor port.
+compositor port. The block is timed at SS (0.63 V, 100 C) for setup, at FF
+(0.77 V, 0 C) for hold and at TT (0.70 V, 25 C) for power.
+
+Figures in these notes come from the run recorded in Fourth full pass (the
+layout of commit 8175755, built from the RTL frozen at commit c70a58f) and
+from the hand-off views built on that layout, unless a row names another
+source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - commit
+   * - frozen RTL
+     - c70a58f
+   * - layout of the figures below
+     - 8175755 (Fourth full pass)
+   * - release 1.0
+     - the commit named in the run record Release 1.0
+
+Pins
+----
+
+Signal pins are 0.024 x 0.084 um shapes on M4 (east and west edges) and M5
+(north and south edges). Positions are in die coordinates with the origin at
+the lower left corner of the 339.552 x 440.904 um die. The floorplan script
+places each group inside the range below, and the LEF gives every pin's
+exact position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 8 22
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - range (um)
+   * - west
+     - M4
+     - ``isp_valid``, ``isp_row_start``, ``isp_frame_start``,
+       ``isp_pixel[35:0]``
+     - 39
+     - y = 179.7 to 261.2
+   * - east
+     - M4
+     - ``comp_line_start``, ``comp_frame_start``, ``comp_pixel_valid``,
+       ``comp_pixel[35:0]``
+     - 39
+     - y = 179.7 to 261.2
+   * - north
+     - M5
+     - ``pose_valid``, ``pose_last``, ``pose_data[31:0]``, ``pose_ready``,
+       ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``,
+       ``ring_update``, ``ring_capture``, ``ring_out``
+     - 42
+     - x = 161.8 to 177.8
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 20
+     - x = 161.8 to 177.8
+   * - whole block
+     - M8, M9
+     - ``VDD``, ``VSS`` (see Power)
+     - straps
+     -
+
+The block routes signals on M1 to M7 and leaves no routing resource on those
+layers to the chip. M8 and M9 carry only the supply straps.
 
 Clocks
 ------
@@ -16,71 +86,178 @@ Clocks
      - period in ``func``
      - period in ``shift``
    * - ``clk``
-     - south edge, centre
+     - south edge
      - 943 ps (1.06 GHz)
      - 5 ns
    * - ``ring_clk``
-     - north edge, centre
+     - north edge
      - 10 ns, asynchronous to ``clk``
      - 5 ns
 
-The block builds its own trees from these pins, with an insertion delay near
-300 ps on ``clk`` at SS. Port budgets count from the mean clock arrival at the
-port registers, so the chip's clock must arrive at the pin with the latency
-that the chip-level timing assumes for the block's Liberty view. The
+The block builds its own trees from these pins (Clock trees). The chip's
+tree must balance to the arrival at the block's registers below, which is
+the latency from the clock pin to the register clock pins, midway between
+early and late arrival, as sign-off timed it on the extracted layout. The
 uncertainty assumed inside the block is 28 ps for setup and 8 ps for hold.
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring, both active low and
-asserted asynchronously. Each must stay low for at least six ``ring_clk``
-periods (60 ns), and they may be asserted and released in any order. The
-block synchronizes each pin itself. Transfers sampled on the first four
-edges after a release are ignored, so the fifth rising edge of each clock
-after a reset pin rises is the first at which that domain takes a transfer.
+   * - clock
+     - registers
+     - corner
+     - mean arrival (ps)
+     - earliest to latest register (ps)
+   * - ``clk``
+     - 6,484
+     - SS
+     - 360.5
+     - 341.8 to 370.0
+   * - ``clk``
+     - 6,484
+     - TT
+     - 283.4
+     - 266.8 to 291.5
+   * - ``clk``
+     - 6,484
+     - FF
+     - 239.4
+     - 223.2 to 248.1
+   * - ``ring_clk``
+     - 1,348
+     - SS
+     - 226.0
+     - 222.4 to 230.0
+   * - ``ring_clk``
+     - 1,348
+     - TT
+     - 172.4
+     - 167.3 to 176.7
+   * - ``ring_clk``
+     - 1,348
+     - FF
+     - 141.6
+     - 135.1 to 145.9
 
-``rst_n`` keeps the core's configuration copy, so the host needs to write the
-ring again only after ``ring_rst_n``. Both pins must be driven from the chip's
-reset controller, which asserts them together at power-up. ``test_mode``
-bypasses both synchronizers in test.
+The 22 macro clock pins and the 21 clock gates of ``clk`` are clocked ahead
+of the registers and are not in the table. Each group of macros is clocked
+50 ps ahead of the mean arrival of the registers that feed it, which covers
+the macros' 50 ps hold. At the clock tree stage of Fourth full pass the
+macro clock pins were reached 291 to 324 ps after the clock pin at SS, 37 to
+61 ps ahead of their groups' registers (Clock trees, Macro clocks). These are
+estimates on the typical-only macro views and on estimated wires. The macro
+clock arrival was not measured on the routed layout, nor at FF or TT,
+because the sign-off output holds no arrival at the macro clock pins.
+
+The timing views also carry a minimum and a maximum clock tree path for each
+clock pin. These are the timing model's own figures, not the register
+arrivals of the table.
 
 Port budgets
 ------------
+
+A port budget is the input or output delay that the chip may use outside the
+block. It counts from the mean clock arrival at the registers of the port's
+clock. The constraints take it from the sign-off command's procedure
+``at_mean_arrival``, which names the register whose arrival lies nearest that
+mean as the reference (``-reference_pin``). Sign-off also holds every port
+register within 30 ps of the mean. The farthest one was 13.1 ps away in
+Fourth full pass.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge
+     - clock
      - ``func`` input and output delay
      - ``shift`` input and output delay
    * - ``isp_*``
      - west
+     - ``clk``
      - 425 ps
      - 2.0 ns
    * - ``pose_*``
      - north
+     - ``clk``
      - 377 ps
-     - 2.0 ns
-   * - ``ring_*``
-     - north
-     - 5 ns
      - 2.0 ns
    * - ``comp_*``
      - east
+     - ``clk``
      - 613 ps
      - 2.0 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_capture``,
+       ``ring_out``
+     - north
+     - ``ring_clk``
+     - 5 ns
+     - 2.0 ns
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - south
+     - ``clk``
+     - not timed
+     - 2.0 ns
+   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - south
+     - ``ring_clk``
      - not timed
      - 2.0 ns
 
-The minimum delay is 0 in both modes. Every input is assumed to be driven by
-a ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. The compositor
-has no retiming stage, so its wires to the east pins must fit the 613 ps on
-its side. ``scan_en`` and ``test_mode`` are static and are set by case
-analysis.
+The minimum input and output delay is 0 in both modes. Every input is
+assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with
+10 fF. The compositor has no retiming stage, so its wires to the east pins
+must fit the 613 ps on its side. In ``shift`` each budget is 40% of the 5 ns
+period (Reprojection engine, Shift-mode port budgets). ``scan_en`` and
+``test_mode`` are static and are set by case analysis, 0 in ``func`` and 1
+in ``shift``. ``rst_n`` and ``ring_rst_n`` are asynchronous. Inside the
+block their paths are bounded to one ``clk`` period of the mode and have no
+hold check.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. The block
+synchronizes each pin in every domain that it reaches and clears its control
+registers on clock edges, so both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 38 30
+
+   * - pin
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - six ``ring_clk`` periods (60 ns, 64 ``clk`` cycles)
+     - the core's control state and the eight status counters, the row being
+       sent, the pose words up to the next ``pose_last``, the homography
+       (back to the identity), the complete flags of the strip slots, both
+       sides of the configuration and status handshakes
+     - the ring and the core's configuration copy
+   * - ``ring_rst_n``
+     - six ``ring_clk`` periods (60 ns, 64 ``clk`` cycles)
+     - the ring's frame and configuration, the core's configuration copy
+       (both back to the defaults, the identity warp and a zero border), a
+       pending update, both sides of the configuration and status handshakes
+     - the counters and the core's control state
+
+The minimum length covers two synchronizer flops and two plain flops on the
+10 ns clock and a configuration or status transfer cut by the reset
+(Reprojection engine, Resets). The pins may be asserted and released in any
+order, in any cycle, and together. Counting the edges that sample a pin high
+after a reset as R1, R2 and so on, a domain ignores its inputs up to R4. R5
+is the first edge that takes camera pixels, line starts and ring operations,
+and the pose port takes its first word at R6 (Interface, Resets at the
+ports). ``pose_ready`` falls as soon as ``rst_n`` is asserted, and
+``comp_pixel_valid`` at the next ``clk`` edge.
+
+At power-up both pins must be asserted, because only ``ring_rst_n`` sets the
+core's configuration copy. The host writes the ring again after every
+``ring_rst_n``, and need not after ``rst_n`` alone. In ``shift``,
+``test_mode`` selects each reset pin in place of its synchronizer output, so
+the tester drives the resets directly and holds them still while it shifts.
 
 Programming sequence
 --------------------
@@ -107,6 +284,95 @@ discard, so the sender starts with one word carrying ``pose_last``, or
 accepts that its first pose is discarded. Camera pixels must be at least two
 cycles apart, and line starts at least 4,096 cycles apart.
 
+Test
+----
+
+Every flop except the eight reset synchronizer flops is a scan flop. The
+block has eight chains, six on ``clk`` and two on ``ring_clk``. A chain keeps
+to one clock and has no lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops per chain, by count
+   * - 0 to 5
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``clk``
+     - about 1,080
+   * - 6 and 7
+     - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - ``ring_clk``
+     - about 672
+
+The chains of each clock are stitched by location to within 10% of each
+other. The lengths above divide the 6,480 ``clk`` and 1,344 ``ring_clk``
+scan flops of Fourth full pass by the number of chains. That layout still
+had seven ``clk`` chains and one ``ring_clk`` chain, and no layout has been
+built with the present split yet, so the exact lengths are not known. In
+``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 5 ns.
+The ``clk`` and ``ring_clk`` chains can be shifted apart, each with the
+other clock stopped.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um
+wide, horizontal on M8 and vertical on M9 over the whole core (Floorplan,
+Power grid). The straps of each net repeat every 21.6 um, with those of the
+other net midway between them. The chip's grid lands on them on M9.
+
+Sign-off's static IR-drop check feeds each rail at bumps on M9, written from
+the routed layout by ``flow/bumps.py``. Each bump is a 16 um pad centred on
+a strap of its own net and feeds that strap at three points 7 um apart. The
+bumps of each rail lie on a 43.2 um grid (two strap pitches), and the
+``VSS`` grid is offset from the ``VDD`` grid by half a pitch in y and onto
+the nearest ``VSS`` strap in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - bump columns, x (um)
+     - bump rows, y (um)
+     - feed points
+   * - ``VDD``
+     - 80
+     - 8, from 17.28 to 319.68
+     - 10, from 16.0 to 404.8
+     - 240
+   * - ``VSS``
+     - 70
+     - 7, from 49.68 to 308.88
+     - 10, from 37.6 to 426.4
+     - 210
+
+Sign-off measured the following on the sustained workload run at TT. Both
+the power and the drop rest on the typical-only SRAM views and are
+estimates. The macros account for 91.3 mW of the power as their views give
+it, far more than the 1.2 mW and 0.8 mW per macro that the specification
+assumes, so the drop is higher than those figures would make it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power at TT, ``func``, workload run
+     - 100.2 mW
+   * - static IR drop on ``VDD``, fed at the bumps
+     - 1.13% (7.89 mV)
+   * - static IR drop on ``VSS``, fed at the bumps
+     - 1.98% (13.9 mV)
+
+The drop inside the block is taken from ideal supplies at the bump points.
+The chip's own drop up to those points adds to it, so the chip must hold the
+sum of both levels to the 3% per rail of the specification. The chip's
+share of each rail is 3% less the block's drop above.
+
 Hand-off views
 --------------
 
@@ -117,50 +383,54 @@ edited by hand.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 18 42 40
 
    * - file
-     - content
-     - written by
+     - models
+     - leaves out
    * - ``reproj.gds``
-     - the merged layout of the flow, standard cells included; the kit has no
-       GDS of the SRAM macros, which stay empty cells
-     - copy of ``final.gds``
+     - the merged layout of the flow with every standard cell, pins on
+       datatype 251; a copy of ``final.gds``
+     - the SRAM macros, which stay empty cells because the kit has no GDS of
+       them, so the chip's DRC and LVS see them as black boxes
    * - ``reproj.lef``
-     - the abstract, 339.552 x 440.904 um: signal pins on M4 and M5 at the
-       edges that the floorplan gives them, ``clk`` and ``ring_clk`` marked as
-       clocks, one obstruction over the whole block on each of M1 to M7,
-       ``VDD`` and ``VSS`` as pins on the M8 and M9 straps, with no
-       obstruction on those two layers
-     - ``write_abstract_lef -bloat_occupied_layers``, then the obstructions
-       above M7 and on the implant layers taken out
+     - the abstract, 339.552 x 440.904 um; the signal pins of Pins, ``clk``
+       and ``ring_clk`` marked as clocks, one obstruction over the whole
+       block on each of M1 to M7, ``VDD`` and ``VSS`` as pins on the M8 and
+       M9 straps; written by ``write_abstract_lef -bloat_occupied_layers``
+     - obstructions on M8, M9 and the implant layers, which are taken out so
+       that the chip grid can land on the supply pins; antenna data, since
+       the kit's LEF has no antenna rules
    * - ``reproj.v``, ``reproj_pg.v``
      - the routed netlist with scan stitched, taps, fill and decap, without
-       and with the supply connections
-     - ``write_verilog``
+       and with the supply connections; written by ``write_verilog``
+     - the models of the kit cells and the macros, which gate-level
+       simulation needs
    * - ``reproj_ss.spef``, ``reproj_ff.spef``
-     - extracted parasitics of every net
-     - ``extract_parasitics`` with the kit's rules
+     - parasitics of every net, coupling capacitance included, extracted
+       with the kit's rules by ``extract_parasitics``
+     - RC corners, because the kit's rules hold one extraction model, which
+       sign-off also uses at every corner; the two files are the same
+       extraction, and there is no separate typical SPEF
    * - ``reproj_ss.lib``, ``reproj_ff.lib``, ``reproj_tt.lib``
-     - timing views in ``func`` at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and
-       TT (0.70 V, 25 C)
-     - ``write_timing_model``, one session for each corner
+     - timing of ``func`` at SS, FF and TT; written by
+       ``write_timing_model``, one session for each corner
+     - on-chip variation, the ``shift`` mode and power (see Timing views)
    * - ``reproj.sdc``, ``reproj_shift.sdc``
-     - the constraints of ``func`` and ``shift``, written flat
-     - ``write_sdc`` at SS
+     - the constraints of ``func`` and ``shift``, written flat by
+       ``write_sdc`` at SS
+     - the sign-off procedures that chose the reference registers (see
+       Constraints)
    * - ``manifest.txt``
      - the SHA-256 and size of every view
-     - ``make``
+     -
 
 The commit and the layout (the SHA-256 of ``final.def``, which sign-off also
 records) stand on the second line of the LEF, both netlists and both SDC
 files, in the ``comment`` of each Liberty library and at the head of the
 manifest. SPEF and GDS carry no such line, so the manifest is their record. A
-commit with uncommitted changes is marked ``-dirty``.
-
-The kit's extraction rules hold one model, which sign-off also uses at every
-corner, so the two SPEF files are the same extraction and the TT view is
-written from it too. There is no separate typical SPEF.
+commit with uncommitted changes is marked ``-dirty``. The views of Fourth
+full pass record ``8175755913e7-dirty``.
 
 Timing views
 ~~~~~~~~~~~~
@@ -168,26 +438,29 @@ Timing views
 Each view is written in a session that loads only its own corner's Liberty
 and the macros' typical view. With several corners loaded, the fast view
 would take the slow clock-to-output and hide hold misses at the chip level.
-The session reads the layout, the parasitics and ``constraints/func.sdc``
-with propagated clocks, from a run-time copy without the
-``set_driving_cell`` line. A driver on ``clk`` would otherwise be counted
-into every arc of the view (about 25 ps), and the chip times its own
-drivers. The constraint file itself is unchanged, so sign-off and the layout
-flow read it as before.
+The TT view is written from the same extraction as the others. The session
+reads the layout, the parasitics and ``constraints/func.sdc`` with
+propagated clocks, from a run-time copy without the ``set_driving_cell``
+line. A driver on ``clk`` would otherwise be counted into every arc of the
+view (about 25 ps), and the chip times its own drivers. The constraint file
+itself is unchanged, so sign-off and the layout flow read it as before.
 
 A view holds setup and hold arcs of every functional input against ``clk``
-or ``ring_clk``, clock-to-output arcs of every output, the clock insertion
-delay of both clocks, pin capacitances and limits. It leaves out the
-following:
+or ``ring_clk``, clock-to-output arcs of every output, the minimum period of
+each clock, its minimum and maximum clock tree path, pin capacitances and
+limits. It leaves out the following:
 
 - On-chip variation. The delay arcs carry no derate, so the chip must apply
-  5% early and late to the block as sign-off does inside it.
+  5% early and 5% late to the block's arcs, as sign-off does inside the
+  block.
 - The macros' own 10% derate, which no port path reaches. Paths through the
   SRAMs rest on their typical-only views at every corner, so the minimum
   period in each view is an estimate.
 - The ``shift`` mode. ``scan_en`` and ``test_mode`` are held at 0, so the
   scan ports have pins but no arcs. ``reproj_shift.sdc`` gives the shift
   budgets for flat timing.
+- Power. The views hold no power tables, and the figures of Power stand in
+  for them.
 
 Constraints
 ~~~~~~~~~~~
@@ -195,12 +468,15 @@ Constraints
 ``reproj.sdc`` is written with ``write_sdc`` from a functional session at
 SS, not copied from ``constraints/``. The constraint files source the
 sign-off command's procedures for the mean clock arrival, which the chip
-does not have. The written file holds their result: every port delay refers
-to the clock pin of the register that they chose at SS
+does not have. The written file holds their result. Every port delay refers
+to the clock pin of the register that they chose in that session
 (``-reference_pin``), and clocks are propagated. It serves flat timing with
-``reproj.v`` and the SPEF. Sign-off chooses that register afresh at each
-corner, so a flat run at FF can differ from sign-off by a few ps. The file
-keeps the driving cells and loads of the specification.
+``reproj.v`` and the SPEF. Sign-off chooses the reference afresh at each
+corner. On Fourth full pass the written files name
+``u_setup.slot[265]$_DFFE_PP_`` and ``u_ring.frame[237]$_DFF_P_``, whose
+latencies are within 2.3 ps of those of sign-off's references at SS and FF,
+so a flat run can differ from sign-off by that much. The file keeps the
+driving cells and loads of the specification.
 
 Comparison with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,19 +484,27 @@ Comparison with sign-off
 ``make handoff-compare`` times the port paths of the SS and FF views in a
 chip-level wrapper and, under the same constraints, the flat block from its
 netlist and SPEF. The constraints drive every input with
-``BUFx4_ASAP7_75t_L``, load every output with 10 fF, apply 5% derates, and
-count each budget from a fixed latency after the clock pin. That latency is
-the clock latency of the register that sign-off took as the reference of the
-port budgets on the same layout, read from the sign-off output by
-``flow/reference_latency.py`` (360.5 ps at SS and 239.4 ps at FF in the run
-below). Sign-off counts from that register's own early or late arrival
-instead, so its slack differs from both chip-level columns by 20 to 30 ps.
-The view must be judged against the flat block.
+``BUFx4_ASAP7_75t_L``, load every output with 10 fF, apply the 5% derates,
+and count each budget from a fixed latency after the clock pin. That latency
+is the clock latency of the register that sign-off took as the reference of
+the port budgets on the same layout, read from the sign-off output by
+``flow/reference_latency.py``. It lies within 0.1 ps of the mean arrival in
+the table of Clocks.
 
-The figures come from the layout recorded in Fourth full pass (``final.def``
-SHA-256 ``457dd2aa…``, commit 8175755), with ``make handoff handoff-compare``
-run on it against the sign-off output of that run. Slack and arrival are in
-ps, and the worst port of each group is shown.
+Sign-off counts each budget from the reference register's own arrival
+instead, late in a setup check and early in a hold check, with the 5%
+derate on it. Input paths therefore have less slack in sign-off than at the
+chip level and output paths more, by 20 to 32 ps on the ports below. 5% of
+the latency accounts for 18 ps of it at SS and 12 ps at FF. The remainder,
+7 to 14 ps, was not traced further. The view must be judged against the
+flat block, which shares its reference.
+
+The figures come from ``make handoff handoff-compare`` run on the layout of
+Fourth full pass (``final.def`` SHA-256 ``457dd2aa…``) against the sign-off
+output of that run. Slack and arrival are in ps, and the worst port of each
+group is shown. The sign-off column gives the worst clocked path of each
+group. The ``rst_n`` path to ``pose_ready`` (154.2 ps at SS) is a reset
+bound, not a port budget, and is left out.
 
 .. list-table::
    :header-rows: 1
@@ -234,11 +518,11 @@ ps, and the worst port of each group is shown.
    * - ``clk`` minimum period (943 less the worst setup slack), estimate
      - SS
      - 883.2
-     - 
+     -
      - 890.6
    * - ``comp_pixel`` arrival at the port, late
      - SS
-     - 
+     -
      - 575.8
      - 581.6
    * - ``comp_pixel`` output setup slack
@@ -248,7 +532,7 @@ ps, and the worst port of each group is shown.
      - 80.9
    * - ``pose_ready`` output setup slack
      - SS
-     - 154.2
+     - 243.9
      - 212.1
      - 206.3
    * - ``comp_line_start`` setup slack
@@ -273,7 +557,7 @@ ps, and the worst port of each group is shown.
      - 149.8
    * - ``comp_pixel`` arrival at the port, early
      - FF
-     - 
+     -
      - 290.3
      - 293.3
    * - ``comp_pixel`` output hold slack
@@ -302,25 +586,6 @@ ps, and the worst port of each group is shown.
      - 33.3
      - 30.1
 
-The views agree with the flat block within 6 ps on every port group, and
-the fast view carries the fast arrival at the ports (293.3 ps against
-464.4 ps early at SS).
-
-Power
------
-
-The block's supply pins are straps on M8 and M9, and the chip's grid connects
-to them on M9. The pitch and positions of these straps are finalized by the
-power-grid script of the flow and are read from the LEF. The block uses M1 to
-M7 for signals. Its static IR-drop limit is 3% per rail, to be shared with
-the chip level, since the drops add. The macros take about 26 mW at TT, and
-the logic is estimated at 30 mW until the sustained workload run gives its
-figure.
-
-Test
-----
-
-The block has eight scan chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` on
-``clk`` and ``scan_in[7]`` and ``scan_out[7]`` on ``ring_clk``. In ``shift``,
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 5 ns. Every flop is
-on a chain except the eight reset synchronizer flops.
+The views agree with the flat block within 6 ps on every port group. The
+fast view carries the fast arrival at the ports, since the SS view gives an
+early ``comp_pixel`` arrival of 464.4 ps against the FF figure above.
