@@ -205,7 +205,4 @@ after repair include the shift mode. At global routing hold is repaired to
 an 8 ps margin, which keeps hold at the routed block for the chip level, and
 only the ends under that margin are padded. Padding every end that met the
 margin as well added about 2,000 delay cells to scan paths that the tree
-stage had padded already. The shift mode misses setup
-by about 1.45 ns on one path, from ``rst_n`` to ``pose_ready``, whose
-one-period bound on reset paths is shorter than the 2 ns output budget of
-that mode. That is a matter of the constraints and is left to reports.
+stage had padded already.

@@ -136,7 +136,7 @@ Signal pins are on M4 (east and west edges) and M5 (north and south edges).
      - range
    * - west
      - ``isp_*``
-     - the spine less 12 um at each end, y = 179.7 to 259.1 um
+     - the spine less 12 um at each end, y = 179.7 to 261.2 um
    * - east
      - ``comp_*``
      - the same range as the west edge

@@ -108,7 +108,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - scan chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``
+     - scan chains 0 to 5 on ``clk`` and chains 6 and 7 on ``ring_clk``
 
 Edges
 -----
