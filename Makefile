@@ -34,9 +34,10 @@ check-floorplan: $(BUILD)/placed.def
 ci: mutants place equiv-placed early check-floorplan
 
 # the whole sign-off, the hand-off views and the project's own checks on the
-# same layout
+# same layout; SIGNOFF_FLAGS=--record keeps the run's figures in runs/
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) handoff
 	$(MAKE) own-checks
 
