@@ -7,10 +7,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
   # The tree clocks each gate about 110 ps ahead of the registers that drive
-  # its enable, which ideal clocks do not show. Until the tree is built, the
-  # enables are held to the period less that lead.
+  # its enable, which ideal clocks do not show. Until the tree is built,
+  # enables driven from clk registers are held to the period less that lead.
+  # The bound starts at the registers only, because from a ring port it
+  # would replace the port's 5 ns budget with 833 ps.
+  set core_registers [all_registers -clock clk -clock_pins]
   foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-    set_max_delay 833 -to [get_pins [get_full_name $gate]/ENA]
+    set_max_delay 833 -from $core_registers -to [get_pins [get_full_name $gate]/ENA]
   }
 }
 
