@@ -57,9 +57,14 @@ set reset_sync_master DFFASRHQNx1_ASAP7_75t_L
 set supply_layers {M8 M9}
 
 # placement
-set place_density 0.62
+set place_density 0.50
 set register_margin 4.0
 set setup_margin 100
+# Fanout and long-net drive keep the placement estimate within the RC target
+# (run record Layer RC paths).
+set max_fanout 24
+set long_net_length 60
+set long_net_drive 6
 set repair_slvt 0
 
 # clock tree

@@ -33,12 +33,12 @@ $(eval $(call layout_stage,pdn,$(BUILD)/2_taps.odb,3_pdn))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/3_pdn.odb,4_scan_swap))
 $(eval $(call layout_stage,global_place,$(BUILD)/4_scan_swap.odb $(LAYOUT_SDC),5_global_place))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/5_global_place.odb,6_scan_stitch))
-$(eval $(call layout_stage,place_repair,$(BUILD)/6_scan_stitch.odb $(LAYOUT_SDC),7_placed))
+$(eval $(call layout_stage,place_repair,$(BUILD)/6_scan_stitch.odb $(LAYOUT_SDC) flow/long_nets.tcl,7_placed))
 
 $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/7_placed.odb ;
 
 $(eval $(call layout_stage,cts,$(BUILD)/7_placed.odb $(LAYOUT_MODES),8_cts))
-$(eval $(call layout_stage,global_route,$(BUILD)/8_cts.odb $(LAYOUT_MODES),9_global_route))
+$(eval $(call layout_stage,global_route,$(BUILD)/8_cts.odb $(LAYOUT_MODES) flow/long_nets.tcl,9_global_route))
 $(eval $(call layout_stage,detail_route,$(BUILD)/9_global_route.odb $(LAYOUT_MODES),10_routed,$(PNR_ROUTE)))
 $(eval $(call layout_stage,final,$(BUILD)/10_routed.odb $(LAYOUT_MODES),final))
 

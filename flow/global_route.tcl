@@ -16,6 +16,8 @@ report_tns
 # timing repair on the global routes, SLVT barred as before
 global_route -start_incremental
 repair_design
+source flow/long_nets.tcl
+size_long_net_drivers $long_net_length $long_net_drive
 if {!$repair_slvt} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }

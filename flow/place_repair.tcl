@@ -10,7 +10,10 @@ estimate_parasitics -placement
 
 # a buffer at every port, then electrical repair
 buffer_ports
+set_max_fanout $max_fanout [current_design]
 repair_design
+source flow/long_nets.tcl
+size_long_net_drivers $long_net_length $long_net_drive
 
 detailed_placement
 
