@@ -8,10 +8,34 @@ if {[info exists ::env(FLOW_BUILD)]} {
 set tech_dir flow/tech
 set netlist $build_dir/synth.v
 set sdc_file constraints/func.sdc
+set shift_sdc_file constraints/shift.sdc
+
+# clocks, each on the port of its name, with its period in ps
+set clock_periods {clk 943 ring_clk 10000}
+set clock_ports [dict keys $clock_periods]
+set core_clock clk
+
+# data ports by interface, with clock, direction and port budget in ps
+set port_interfaces {
+  isp              clk      input  425  {isp_valid isp_row_start isp_frame_start isp_pixel[*]}
+  pose_in          clk      input  377  {pose_valid pose_last pose_data[*]}
+  pose_ready       clk      output 377  {pose_ready}
+  comp_line_start  clk      input  613  {comp_line_start}
+  comp_frame_start clk      input  613  {comp_frame_start}
+  comp_pixel       clk      output 613  {comp_pixel_valid comp_pixel[*]}
+  ring_in          ring_clk input  5000 {ring_in ring_shift ring_update ring_capture}
+  ring_out         ring_clk output 5000 {ring_out}
+}
 
 # floorplan
 set strip_master fakeram7_2048x39
 set staging_master fakeram_256x128
+set macro_masters [list $strip_master $staging_master]
+set strip_macro_count 20
+set staging_macro_count 2
+# bank index of a macro in its instance name
+set macro_index_pattern {g_bank\\?\[(\d+)\\?\]}
+set macro_clock_pin clk
 set core_utilization 0.52
 set core_aspect 1.3
 # frozen at RTL freeze, as derived from the synthesized netlist at 52% and 1.3
@@ -31,6 +55,13 @@ set pin_layer_ver M5
 set pin_span_north 16.0
 set pin_span_south 16.0
 set pin_inset_spine 12.0
+# ports of each side, placed in this order
+set pin_sides {
+  left   {isp_*}
+  right  {comp_*}
+  top    {pose_* ring_*}
+  bottom {clk rst_n scan_* test_mode}
+}
 
 # power grid
 set rail_width 0.018
@@ -50,6 +81,10 @@ set tap_reach 30
 # scan
 set scan_chains_core 6
 set scan_chains_ring 2
+set scan_chains [list clk $scan_chains_core ring_clk $scan_chains_ring]
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
 set scan_balance 0.10
 set reset_sync_master DFFASRHQNx1_ASAP7_75t_L
 
@@ -58,6 +93,7 @@ set supply_layers {M8 M9}
 
 # placement
 set place_density 0.62
+set strip_control_pins {addr_in ce_in we_in}
 set register_margin 4.0
 set setup_margin 100
 set repair_slvt 0

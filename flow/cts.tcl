@@ -21,7 +21,10 @@ close $channel
 set tree_cells [concat [dict get $clock_cells buffer] [dict get $clock_cells inverter]]
 
 # arrival of a clock's rising edge at a pin, midway between early and late
-proc arrival {pin {clock clk} {scene slow}} {
+proc arrival {pin {clock ""} {scene slow}} {
+  if {$clock eq ""} {
+    set clock $::core_clock
+  }
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {[regexp "\\($clock \\^\\) r\\s+(-?\\d\[\\d.\]*):(-?\\d\[\\d.\]*)" $text -> early late]} {
     return [expr {($early + $late) / 2}]
@@ -44,7 +47,7 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    [$inst findITerm clk] disconnect
+    [$inst findITerm $macro_clock_pin] disconnect
   }
 }
 
@@ -91,9 +94,9 @@ proc clock_pins {net {through_gates 1}} {
   return $pins
 }
 
-set clk_port_net [[$block findBTerm clk] getNet]
+set clock_port_net [[$block findBTerm $core_clock] getNet]
 # Macros are tapped only from the part of the tree ahead of every clock gate.
-set tree_pins [clock_pins $clk_port_net 0]
+set tree_pins [clock_pins $clock_port_net 0]
 
 # The macros of each half row and the staging pair get a tree of their own,
 # from a root buffer amid their clock pins.
@@ -124,7 +127,7 @@ dict for {group members} $groups {
   set xs {}
   set ys {}
   foreach macro $members {
-    set pin [$macro findITerm clk]
+    set pin [$macro findITerm $macro_clock_pin]
     $pin connect $net
     lassign [$pin getAvgXY] found x y
     lappend xs $x
@@ -135,7 +138,7 @@ dict for {group members} $groups {
   set y [expr {min(max(round([mean $ys]), [[$block getCoreArea] yMin] + 2000), [[$block getCoreArea] yMax] - 2000)}]
   $root setLocation $x $y
   $root setPlacementStatus PLACED
-  [$root findITerm A] connect $clk_port_net
+  [$root findITerm A] connect $clock_port_net
   [$root findITerm Y] connect $net
   dict set group_roots $group $root
   lappend group_nets macro_clock_$group
@@ -190,10 +193,10 @@ proc hang {group root tap} {
 }
 
 proc group_arrival {members} {
-  return [mean [lmap macro $members {arrival [$macro getName]/clk}]]
+  return [mean [lmap macro $members {arrival [$macro getName]/$::macro_clock_pin}]]
 }
 
-# The roots hang on the clk port only while their trees are built, since
+# The roots hang on the clock port only while their trees are built, since
 # their long wires there would slow the register tree.
 dict for {group members} $groups {
   set root [[dict get $group_roots $group] findITerm A]
@@ -250,7 +253,7 @@ dict for {group members} $groups {
   }
   set candidates [lrange [lsort -real -index 0 [dict values $nearest]] 0 [expr {$macro_tap_tries - 1}]]
   if {[llength $candidates] == 0} {
-    error "no tap of the clk tree for the $group macros"
+    error "no tap of the $core_clock tree for the $group macros"
   }
 
   # A tap that comes too early is made up with delay buffers below, one
@@ -305,7 +308,7 @@ dict for {group members} $groups {
   puts [format "macro clocks %s: tree %.1f ps, tap %s, %d feeder and %d delay buffers" $group $own_delay \
     [[lindex $best 0] getName] [expr {[llength [dict get $feeders $group]] / 2}] $delays]
   foreach macro $members {
-    set time [arrival [$macro getName]/clk]
+    set time [arrival [$macro getName]/$macro_clock_pin]
     puts [format "  %s: %.1f ps, %.1f ps ahead of the mean of its group's %d registers" [$macro getName] $time \
       [expr {$registers - $time}] [llength $times]]
   }
@@ -353,7 +356,7 @@ report_design_area
 
 # only listed clock cells drive clock nets
 set gate_cells [dict get $clock_cells gate]
-foreach port {clk ring_clk} {
+foreach port $clock_ports {
   foreach iterm [clock_pins [[$block findBTerm $port] getNet]] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -365,7 +368,15 @@ foreach port {clk ring_clk} {
 }
 
 # skew of the port registers against the mean of all registers of their clock
-set data_inputs [get_ports -quiet {isp_* pose_valid pose_last pose_data* comp_line_start comp_frame_start ring_in ring_shift ring_update ring_capture}]
+set data_inputs {}
+set data_outputs {}
+foreach {interface clock direction budget ports} $port_interfaces {
+  if {$direction eq "input"} {
+    lappend data_inputs {*}[get_ports $ports]
+  } else {
+    lappend data_outputs {*}[get_ports $ports]
+  }
+}
 set port_pins {}
 foreach pin [get_fanout -from $data_inputs -endpoints_only] {
   set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
@@ -373,14 +384,13 @@ foreach pin [get_fanout -from $data_inputs -endpoints_only] {
     lappend port_pins [get_full_name $clock_pin]
   }
 }
-set data_outputs [get_ports -quiet {pose_ready comp_pixel_valid comp_pixel* ring_out}]
 foreach pin [get_fanin -to $data_outputs -startpoints_only] {
   if {[string match */CLK [get_full_name $pin]]} {
     lappend port_pins [get_full_name $pin]
   }
 }
 set port_pins [lsort -unique $port_pins]
-foreach clock {clk ring_clk} {
+foreach clock $clock_ports {
   foreach scene {slow fast} {
     set times {}
     foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {

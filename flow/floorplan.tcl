@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
     lappend staging_macros $inst
   }
 }
-if {[llength $strip_macros] != 20 || [llength $staging_macros] != 2} {
-  error "expected 20 $strip_master and 2 $staging_master, found [llength $strip_macros] and [llength $staging_macros]"
+if {[llength $strip_macros] != $strip_macro_count || [llength $staging_macros] != $staging_macro_count} {
+  error "expected $strip_macro_count $strip_master and $staging_macro_count $staging_master,\
+    found [llength $strip_macros] and [llength $staging_macros]"
 }
 
 # cell and macro area, each flop counted as its scan twin
@@ -78,7 +79,7 @@ set core_height [snap $core_height $row_height]
 # height of a macro's clock pin above its origin in R0, where all its signal
 # pins lie on one M4 pitch
 proc pin_height {master} {
-  set box [[$master findMTerm clk] getBBox]
+  set box [[$master findMTerm $::macro_clock_pin] getBBox]
   return [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 
@@ -123,24 +124,26 @@ puts [format "core %.3f x %.3f um, die %.3f x %.3f um, cells %.1f um2, macros %.
   $core_width $core_height $die_width $die_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# strip rows: slot group g holds macros 2g and 2g+1, groups 0 to 4 north and 5 to 9 south
+# strip rows: slot group g holds macros 2g and 2g+1, the first half of the
+# groups north and the second half south
+set columns [expr {$strip_macro_count / 4}]
 set strip_pitch [snap_up [expr {$strip_width + $macro_spacing}] $site_width]
 set channel [snap_up $pin_channel $site_width]
 set group_width [expr {2 * $strip_pitch + $channel}]
-set row_left [snap [expr {$core_left + ($core_width - 5 * $group_width) / 2}] $site_width]
+set row_left [snap [expr {$core_left + ($core_width - $columns * $group_width) / 2}] $site_width]
 foreach inst $strip_macros {
-  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+  if {![regexp $macro_index_pattern [$inst getName] -> index]} {
     error "no bank index in [$inst getName]"
   }
   set group [expr {$index / 2}]
   set parity [expr {$index % 2}]
-  set column [expr {$group % 5}]
+  set column [expr {$group % $columns}]
   set x [expr {$row_left + $column * $group_width}]
   if {$parity == 1} {
     set x [expr {$x + $strip_pitch + $channel}]
   }
   # pins face the group's channel, read data face the spine
-  if {$group < 5} {
+  if {$group < $columns} {
     set orientation [expr {$parity == 0 ? "MY" : "R0"}]
     set y $north_y
   } else {
@@ -159,7 +162,7 @@ set spine_top $north_y
 set staging_y [snap [expr {($spine_bottom + $spine_top - $staging_height) / 2}] $row_height]
 set staging_y [expr {$staging_y - [off_track $staging_y $staging_master_obj 0]}]
 foreach inst $staging_macros {
-  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+  if {![regexp $macro_index_pattern [$inst getName] -> index]} {
     error "no bank index in [$inst getName]"
   }
   set x $row_left
@@ -179,14 +182,10 @@ set core_centre [expr {$die_width / 2}]
 set west_east_range [format "%.3f-%.3f" [expr {$spine_bottom + $pin_inset_spine}] [expr {$spine_top - $pin_inset_spine}]]
 set north_range [format "%.3f-%.3f" [expr {$core_centre - $pin_span_north / 2}] [expr {$core_centre + $pin_span_north / 2}]]
 set south_range [format "%.3f-%.3f" [expr {$core_centre - $pin_span_south / 2}] [expr {$core_centre + $pin_span_south / 2}]]
-set sides [dict create \
-  left   [list $west_east_range {isp_*}] \
-  right  [list $west_east_range {comp_*}] \
-  top    [list $north_range {pose_* ring_*}] \
-  bottom [list $south_range {clk rst_n scan_* test_mode}]]
+set ranges [dict create left $west_east_range right $west_east_range top $north_range bottom $south_range]
 set placed_ports {}
-dict for {side entry} $sides {
-  lassign $entry range patterns
+dict for {side patterns} $pin_sides {
+  set range [dict get $ranges $side]
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {

@@ -29,7 +29,7 @@ foreach macro [$block getInsts] {
   set pins_low 1e12
   set pins_high -1e12
   foreach iterm [$macro getITerms] {
-    if {![regexp {^(addr_in|ce_in|we_in)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    if {![regexp "^([join $strip_control_pins |])" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set box [$iterm getBBox]
@@ -77,7 +77,7 @@ foreach macro [$block getInsts] {
     set x1 [expr {[$box xMax] + $halo}]
     set x2 [expr {[$box xMax] + $halo + $half}]
   }
-  regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> index
+  regexp $macro_index_pattern [$macro getName] -> index
   set name strip_address_$index
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE

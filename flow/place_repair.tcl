@@ -43,8 +43,8 @@ if {$floating > 0} {
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -path_group clk -group_path_count 20 -format end
-report_checks -path_delay max -path_group clk -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -path_group $core_clock -group_path_count 20 -format end
+report_checks -path_delay max -path_group $core_clock -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_design_area
 
 write_verilog $build_dir/placed.v

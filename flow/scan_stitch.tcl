@@ -64,7 +64,7 @@ foreach {root flops} $domains {
   puts "clock $root: [llength $flops] scan flops"
 }
 foreach root [dict keys $domains] {
-  if {$root ni {clk ring_clk}} {
+  if {$root ni [dict keys $scan_chains]} {
     error "scan flops on an unknown clock root '$root'"
   }
 }
@@ -162,9 +162,10 @@ proc split_chains {flops count} {
   return $chains
 }
 
-set chains [concat \
-  [split_chains [dict get $domains clk] $scan_chains_core] \
-  [split_chains [dict get $domains ring_clk] $scan_chains_ring]]
+set chains {}
+foreach {clock count} $scan_chains {
+  lappend chains {*}[split_chains [dict get $domains $clock] $count]
+}
 
 # the input of a port's driving buffers that a tie cell feeds, or the port itself
 proc scan_out_sink {bterm} {
@@ -212,10 +213,10 @@ foreach chain $chains {
     error "chain $index can only end on a synchronizer"
   }
 
-  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_in [$block findBTerm "$scan_in_port\[$index\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    set net [odb::dbNet_create $block "$scan_in_port\[$index\]"]
     $scan_in connect $net
   }
   foreach inst $chain {
@@ -227,7 +228,7 @@ foreach chain $chains {
     set net [output_net $inst]
   }
 
-  set sink [scan_out_sink [$block findBTerm "scan_out\[$index\]"]]
+  set sink [scan_out_sink [$block findBTerm "$scan_out_port\[$index\]"]]
   if {[$sink getNet] ne "NULL"} {
     $sink disconnect
   }

@@ -8,6 +8,16 @@ if {[info exists ::env(TECH_BUILD)]} {
   set tech_build $::env(TECH_BUILD)
 }
 
+# the macros whose LEF the database holds
+set macro_liberty {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_liberty $platform_dir/lib/NLDM/[$master getName].lib
+    }
+  }
+}
+
 # slow corner for setup, fast corner for hold
 define_corners slow fast
 foreach {corner folder} {slow ss fast ff} {
@@ -16,7 +26,7 @@ foreach {corner folder} {slow ss fast ff} {
   }
 
   # the macros have one typical view, which serves both corners
-  foreach macro {fakeram7_2048x39 fakeram_256x128} {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  foreach file $macro_liberty {
+    read_liberty -corner $corner $file
   }
 }
