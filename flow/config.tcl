@@ -85,6 +85,7 @@ set scan_chains [list clk $scan_chains_core ring_clk $scan_chains_ring]
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set test_ports {scan_en test_mode}
 set scan_balance 0.10
 set reset_sync_master DFFASRHQNx1_ASAP7_75t_L
 

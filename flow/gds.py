@@ -2,31 +2,45 @@
 
 Streams the routed DEF with the platform's KLayout layer map and merges the
 standard cells' GDS, each cell kept as an instance of its own layout. The
-fakeram macros have no GDS and stay empty cells.
+macros, which have a LEF of their own in the platform, have no GDS and stay
+empty cells.
 """
 
 import glob
 import os
-import re
 import sys
 
 import klayout.db as db
-
-ALLOWED_EMPTY = re.compile(r"fakeram")
 
 
 def platform_dir():
     return os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 
-def main(def_path, gds_path):
-    platform = platform_dir()
+def def_masters(def_path):
     design = os.path.splitext(os.path.basename(def_path))[0]
+    masters = set()
+    section = False
     with open(def_path) as source:
         for line in source:
-            if line.startswith("DESIGN "):
-                design = line.split()[1]
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DESIGN":
+                design = words[1]
+            elif words[0] == "COMPONENTS":
+                section = True
+            elif words[:2] == ["END", "COMPONENTS"]:
                 break
+            elif section and words[0] == "-" and len(words) >= 3:
+                masters.add(words[2])
+    return design, masters
+
+
+def main(def_path, gds_path):
+    platform = platform_dir()
+    design, masters = def_masters(def_path)
+    macros = sorted(name for name in masters if os.path.isfile(os.path.join(platform, "lef", name + ".lef")))
 
     technology = db.Technology()
     technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -36,7 +50,7 @@ def main(def_path, gds_path):
     # reader would take from the DEF's; every LEF is named here in full.
     lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
         glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_[LRS]*_1x_220121a.lef"))
-    ) + [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram7_2048x39", "fakeram_256x128")]
+    ) + [os.path.join(platform, "lef", name + ".lef") for name in macros]
     lefdef.read_lef_with_def = False
     options.lefdef_config = lefdef
 
@@ -60,7 +74,7 @@ def main(def_path, gds_path):
 
     errors = 0
     for cell in merged.each_cell():
-        if cell.is_empty() and not ALLOWED_EMPTY.search(cell.name):
+        if cell.is_empty() and cell.name not in macros:
             print(f"cell {cell.name} has no layout")
             errors += 1
         if cell.name != design and cell.parent_cells() == 0:

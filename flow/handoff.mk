@@ -57,10 +57,11 @@ check-handoff: $(HANDOFF)/manifest.txt
 # under the same constraints. The budgets count from the latency of the
 # register that sign-off took as reference on the same layout.
 HANDOFF_COMPARE_CORNERS := ss ff
+CORE_CLOCK := $(shell sed -n 's/^set core_clock *//p' flow/config.tcl)
 
 handoff-compare: $(HANDOFF)/manifest.txt
 	@for corner in $(HANDOFF_COMPARE_CORNERS); do \
-	  latency=$$($(PYTHON) flow/reference_latency.py $(SIGNOFF_OUT) $$corner) || { echo "$$latency"; exit 1; }; \
+	  latency=$$($(PYTHON) flow/reference_latency.py $(SIGNOFF_OUT) $$corner $(CORE_CLOCK)) || { echo "$$latency"; exit 1; }; \
 	  echo "$$corner: budgets from $$latency ps"; \
 	  for subject in view block; do \
 	    FLOW_BUILD=$(BUILD) HANDOFF_CORNER=$$corner HANDOFF_SUBJECT=$$subject HANDOFF_LATENCY=$$latency \

@@ -3,7 +3,6 @@
 source flow/config.tcl
 set handoff_dir $::env(HANDOFF_DIR)
 set corners {ss ff tt}
-set clock_ports {clk ring_clk}
 set failures 0
 
 proc fail {message} {

@@ -44,7 +44,7 @@ if {$subject eq "view"} {
   foreach file [lsort [glob $tech_build/lib/$corner/*.lib]] {
     read_liberty $file
   }
-  foreach macro [list $strip_master $staging_master] {
+  foreach macro $macro_masters {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
   }
   read_spef $handoff_dir/${design}_$corner.spef
@@ -52,33 +52,33 @@ if {$subject eq "view"} {
 
 # The port budgets count from a register clocked the given latency after the
 # clock pin. The view carries no derate, so the chip applies the block's.
-create_clock -name clk -period 943 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+dict for {clock period} $clock_periods {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports $test_ports]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-set groups {
-  isp {isp_valid isp_row_start isp_frame_start isp_pixel[*]} input 425
-  pose_in {pose_valid pose_last pose_data[*]} input 377
-  pose_ready pose_ready output 377
-  comp_line_start comp_line_start input 613
-  comp_frame_start comp_frame_start input 613
-  comp_pixel {comp_pixel_valid comp_pixel[*]} output 613
+# the ports of the core clock, whose reference latency is given
+set groups {}
+foreach {group clock direction budget ports} $port_interfaces {
+  if {$clock eq $core_clock} {
+    lappend groups $group $ports $direction $budget
+  }
 }
 foreach {group ports direction budget} $groups {
   set ports [get_ports $ports]
   if {$direction eq "input"} {
-    set_input_delay -clock clk -max [expr {$budget + $latency}] $ports
-    set_input_delay -clock clk -min $latency $ports
+    set_input_delay -clock $core_clock -max [expr {$budget + $latency}] $ports
+    set_input_delay -clock $core_clock -min $latency $ports
   } else {
-    set_output_delay -clock clk -max [expr {$budget - $latency}] $ports
-    set_output_delay -clock clk -min [expr {-$latency}] $ports
+    set_output_delay -clock $core_clock -max [expr {$budget - $latency}] $ports
+    set_output_delay -clock $core_clock -min [expr {-$latency}] $ports
   }
 }
 

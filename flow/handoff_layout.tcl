@@ -32,7 +32,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # abstract
-foreach port {clk ring_clk} {
+foreach port $clock_ports {
   [$block findBTerm $port] setSigType CLOCK
 }
 write_abstract_lef -bloat_occupied_layers $handoff_dir/work/abstract.lef

@@ -18,7 +18,7 @@ read_db $build_dir/final.odb
 foreach file [lsort [glob $tech_build/lib/$corner/*.lib]] {
   read_liberty $file
 }
-foreach macro [list $strip_master $staging_master] {
+foreach macro $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 

@@ -18,7 +18,7 @@ read_db $build_dir/final.odb
 foreach file [lsort [glob $tech_build/lib/ss/*.lib]] {
   read_liberty $file
 }
-foreach macro [list $strip_master $staging_master] {
+foreach macro $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 read_spef $handoff_dir/${design}_ss.spef
@@ -28,7 +28,7 @@ if {$mode eq "func"} {
   read_sdc $sdc_file
   set output $handoff_dir/$design.sdc
 } else {
-  read_sdc constraints/$mode.sdc
+  read_sdc $shift_sdc_file
   set output $handoff_dir/${design}_$mode.sdc
 }
 report_worst_slack -max

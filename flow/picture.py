@@ -28,6 +28,7 @@ COLOURS = {
 
 def lef_sizes(platform):
     sizes = {}
+    blocks = set()
     for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
         name = None
         with open(path) as lef:
@@ -37,7 +38,9 @@ def lef_sizes(platform):
                     name = words[1]
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+                elif name and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK":
+                    blocks.add(name)
+    return sizes, blocks
 
 
 def read_def(path):
@@ -111,7 +114,7 @@ def write_png(path, image):
 
 def main(def_path, png_path):
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
-    sizes = lef_sizes(platform)
+    sizes, blocks = lef_sizes(platform)
     design = read_def(def_path)
     units = design["units"]
     die = [value / units for value in design["die"]]
@@ -135,7 +138,7 @@ def main(def_path, png_path):
             size_x, size_y = size_y, size_x
         x = float(x) / units
         y = float(y) / units
-        if master.startswith("fakeram"):
+        if master in blocks:
             macros.append((x, y, size_x, size_y, orient))
         else:
             cells.append((master, x, y, size_x, size_y))
