@@ -32,8 +32,17 @@ proc endpoint_slacks {} {
   return $slacks
 }
 
+# a path point is a pin or, at the ends, a port
+proc point {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return [get_ports $name]
+  }
+  return $pin
+}
+
 proc worst_end {endpoint} {
-  return [lindex [sta::find_timing_paths -to [get_pins $endpoint] -path_delay max -corner slow -group_path_count 1] 0]
+  return [lindex [sta::find_timing_paths -to [point $endpoint] -path_delay max -corner slow -group_path_count 1] 0]
 }
 
 # The same pins with the same edges, so that a path chosen under one set of
@@ -41,10 +50,10 @@ proc worst_end {endpoint} {
 proc same_end {points endpoint} {
   set through {}
   foreach point [lrange $points 0 end-1] {
-    lappend through -[lindex $point 1]_through [get_pins [lindex $point 0]]
+    lappend through -[lindex $point 1]_through [point [lindex $point 0]]
   }
   set edge [lindex $points end 1]
-  return [lindex [sta::find_timing_paths {*}$through -${edge}_to [get_pins $endpoint] -path_delay max \
+  return [lindex [sta::find_timing_paths {*}$through -${edge}_to [point $endpoint] -path_delay max \
     -corner slow -group_path_count 1] 0]
 }
 
@@ -89,7 +98,7 @@ proc write_path {endpoint path parasitics end} {
     set net -
     set wire_cap -
     if {$direction eq "output"} {
-      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      set net [get_full_name [get_nets -of_objects [point $pin]]]
       set wire_cap [format %.3f [expr {1e15 * [sta::Net_wire_capacitance [get_nets $net] $corner max]}]]
     }
     puts $point_channel [join [list $endpoint $path $parasitics $pin $direction $edge [format %.2f $arrival] \
@@ -145,7 +154,7 @@ foreach endpoint $endpoints {
   set report [open $out/paths.rpt a]
   puts $report "\n# extraction, worst path to $endpoint"
   close $report
-  report_checks -to [get_pins $endpoint] -path_delay max -corner slow -format full_clock_expanded \
+  report_checks -to [point $endpoint] -path_delay max -corner slow -format full_clock_expanded \
     -fields {cap slew input_pins nets fanout} -digits 2 >> $out/paths.rpt
 }
 
@@ -159,7 +168,7 @@ foreach endpoint $endpoints {
   set report [open $out/paths.rpt a]
   puts $report "\n# estimate, worst path to $endpoint"
   close $report
-  report_checks -to [get_pins $endpoint] -path_delay max -corner slow -format full_clock_expanded \
+  report_checks -to [point $endpoint] -path_delay max -corner slow -format full_clock_expanded \
     -fields {cap slew input_pins nets fanout} -digits 2 >> $out/paths.rpt
   write_path $endpoint extraction estimate [same_end [dict get $ext_points $endpoint] $endpoint]
 }
@@ -198,7 +207,7 @@ foreach endpoint $endpoints {
   foreach points [list [dict get $ext_points $endpoint] [dict get $est_points $endpoint]] {
     foreach point $points {
       if {[lindex $point 4] eq "output"} {
-        lappend nets [get_full_name [get_nets -of_objects [get_pins [lindex $point 0]]]]
+        lappend nets [get_full_name [get_nets -of_objects [point [lindex $point 0]]]]
       }
     }
   }
