@@ -5,16 +5,6 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
-} else {
-  # The tree clocks each gate about 110 ps ahead of the registers that drive
-  # its enable, which ideal clocks do not show. Until the tree is built,
-  # enables driven from clk registers are held to the period less that lead.
-  # The bound starts at the registers only, because from a ring port it
-  # would replace the port's 5 ns budget with 833 ps.
-  set core_registers [all_registers -clock clk -clock_pins]
-  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-    set_max_delay 833 -from $core_registers -to [get_pins [get_full_name $gate]/ENA]
-  }
 }
 
 # Functional mode holds scan and test off. The layout flow sets
@@ -60,6 +50,18 @@ set_input_delay {*}$core_edge -max 613 $comp_inputs
 set_input_delay {*}$core_edge -min 0 $comp_inputs
 set_output_delay {*}$core_edge -max 613 $comp_outputs
 set_output_delay {*}$core_edge -min 0 $comp_outputs
+
+# clock-gate enables before the tree
+# The tree clocks each gate about 110 ps ahead of the registers that drive
+# its enable, which ideal clocks do not show. Until the tree is built,
+# enables driven from clk registers and clk ports are held to the period less
+# that lead. From a ring port the bound would replace the 5 ns budget.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set core_sources [concat [all_registers -clock clk -clock_pins] $isp_inputs $pose_inputs $comp_inputs]
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set_max_delay 833 -from $core_sources -to [get_pins [get_full_name $gate]/ENA]
+  }
+}
 
 # register ring, north
 set ring_inputs [get_ports {ring_in ring_shift ring_update ring_capture}]
