@@ -121,15 +121,21 @@ set cts_hold_margin 5
 
 # routing
 set route_setup_margin 25
+set spaced_net_length 100
+set async_pins {SETN RESETN}
 # hold kept at the routed block for the chip level, where flat timing reads
 # hold inside a block a few ps worse than the block alone
 set route_hold_margin 8
 set route_slack_floor -20
+# hold margin of the last repair, on the extracted routed layout, where the
+# layout tool's extraction read hold about 4 ps better than sign-off's
+set eco_hold_margin 10
 set filler_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # options of the layout tool, where tools/ names any
 set setup_repair_options {}
 set hold_repair_options {}
+set repair_settings {}
 if {[file exists tools/layout_options.tcl]} {
   source tools/layout_options.tcl
 }

@@ -1,5 +1,5 @@
 source flow/config.tcl
-read_db $build_dir/10_routed.odb
+read_db $build_dir/11_eco.odb
 source $tech_dir/liberty.tcl
 source $tech_dir/settings.tcl
 source $tech_dir/layers.tcl

@@ -40,7 +40,8 @@ $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/7_placed.odb ;
 $(eval $(call layout_stage,cts,$(BUILD)/7_placed.odb $(LAYOUT_MODES),8_cts))
 $(eval $(call layout_stage,global_route,$(BUILD)/8_cts.odb $(LAYOUT_MODES) flow/long_nets.tcl,9_global_route))
 $(eval $(call layout_stage,detail_route,$(BUILD)/9_global_route.odb $(LAYOUT_MODES),10_routed,$(PNR_ROUTE)))
-$(eval $(call layout_stage,final,$(BUILD)/10_routed.odb $(LAYOUT_MODES),final))
+$(eval $(call layout_stage,eco_hold,$(BUILD)/10_routed.odb $(LAYOUT_MODES),11_eco,$(PNR_ROUTE)))
+$(eval $(call layout_stage,final,$(BUILD)/11_eco.odb $(LAYOUT_MODES),final))
 
 $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 

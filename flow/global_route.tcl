@@ -5,6 +5,12 @@ source $tech_dir/settings.tcl
 source $tech_dir/layers.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
+foreach setting $repair_settings {
+  eval $setting
+}
+
+source flow/long_nets.tcl
+space_long_nets $spaced_net_length $async_pins
 
 # A route that leaves overflow stops the stage here.
 global_route -verbose -congestion_report_file $build_dir/reports/congestion.rpt
@@ -16,7 +22,6 @@ report_tns
 # timing repair on the global routes, SLVT barred as before
 global_route -start_incremental
 repair_design
-source flow/long_nets.tcl
 size_long_net_drivers $long_net_length $long_net_drive
 if {!$repair_slvt} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]

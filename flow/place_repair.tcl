@@ -6,6 +6,9 @@ source $tech_dir/layers.tcl
 # scan paths are timed too, so that shift gets its hold repair
 set ::scan_pins_free 1
 read_sdc $sdc_file
+foreach setting $repair_settings {
+  eval $setting
+}
 estimate_parasitics -placement
 
 # a buffer at every port, then electrical repair
