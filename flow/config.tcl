@@ -128,8 +128,8 @@ set async_pins {SETN RESETN}
 set route_hold_margin 8
 set route_slack_floor -20
 # hold margin of the last repair, on the extracted routed layout, where the
-# layout tool's extraction read hold about 4 ps better than sign-off's
-set eco_hold_margin 10
+# layout tool's extraction read hold about 6 ps better than sign-off's
+set eco_hold_margin 12
 set filler_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # options of the layout tool, where tools/ names any
