@@ -107,6 +107,10 @@ set repair_slvt 0
 # clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
+# Left to itself the builder let clusters grow to 64 sinks on one placement,
+# which gave leaf slews of 63 ps and a ninth level, 80 ps of insertion more
+# than on a placement next to it. At 30 sinks both came out near 290 ps.
+set clock_cluster_size 30
 set macro_clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 50
 set macro_feeder_buffer BUFx12f_ASAP7_75t_L

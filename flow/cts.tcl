@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $tree_cells -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $tree_cells -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size
 
 # A gated clock of a few registers can be left without a buffer of its own.
 foreach inst [$block getInsts] {
