@@ -162,8 +162,10 @@ Repair after the tree
 
 Once the trees stand, ``::clock_tree_built`` is set and the constraints are
 read again, so that the port delays follow the tree. Before the tree, each
-clock gate enable is held to 833 ps, the period less the 110 ps by which the
-tree clocks the gates ahead of the registers. That bound is dropped here,
+clock gate enable is held to 833 ps from the ``clk`` registers and the
+``clk`` input ports, the period less the 110 ps by which the tree clocks the
+gates ahead of the registers. The ring ports are left out, because from them
+the bound would replace their 5 ns budget. That bound is dropped here,
 because with propagated clocks the gate check itself counts the lead. From
 here the functional mode holds scan off as sign-off does, and the shift mode
 (``constraints/shift.sdc``) is loaded as a second pair of scenes by

@@ -244,22 +244,43 @@ Placement
 ---------
 
 Global placement is timing-driven and routability-driven at a target density
-of 0.62. Placement repair puts a buffer at every port, since sign-off wants
-one between each switching port and its logic, fixes slew, capacitance and
-fanout, then repairs
-setup toward the 100 ps stage margin of the specification (section Timing
-budgets). SLVT cells are barred during repair, so that the SLVT share of the
-synthesized netlist is left for the clock tree and routing stages.
+of 0.50. The logic needs under 10% of the free area, and at 0.62 the divider
+and slice setup were packed to a local density of 0.65 to 0.70, where wires
+took detours of up to 1.27 and 55 to 72% of their capacitance was coupling.
+The placement estimate read those paths up to 48 ps fast (run record Layer
+RC paths).
+
+Placement repair puts a buffer at every port, since sign-off wants one
+between each switching port and its logic, fixes slew, capacitance and
+fanout (at most 24 loads a net), then repairs setup toward the 100 ps stage
+margin of the specification (section Timing budgets). SLVT cells are barred
+during repair, so that the SLVT share of the synthesized netlist is left for
+the clock tree and routing stages. After electrical repair, at placement and
+again at global routing, every inverter or buffer that drives a net of more
+than 60 um gets at least drive 6 (``flow/long_nets.tcl``). The nets that
+cross the channels between macros extract at about 0.10 fF/um, against 0.14
+in the spine and in the estimate, and a weak driver turned that into up to
+47 ps of error over a crossing.
 ``scripts/check_floorplan.py`` holds each placed design to the numbers above.
 
 Routing
 -------
 
-Signals route on M2 to M7 and the clock trees on M4 to M7. Global routing
-must end with no overflow, or the stage stops. Timing is then repaired on the
+Signals route on M2 to M7 and the clock trees on M4 to M7. Nets of more
+than 100 um route at double spacing. The strip address nets run side by side
+on M6 and M7 across the channels, and there coupling made up to 78% of their
+capacitance, which neither the placement estimate nor the global routes
+see. The nets from the reset pins through their buffers to the asynchronous
+set and reset pins of the synchronizers take the same rule, so that a
+switching neighbour cannot throw a glitch onto a reset. Repair is told to
+leave those nets and the macro inputs as they are, because by default it
+cut them into short runs of weak buffers against crosstalk, which made the
+reset path to ``pose_ready`` 150 ps slower after placement
+(``tools/layout_options.tcl``). Global routing must end with no overflow, or
+the stage stops. Timing is then repaired on the
 global routes toward the 25 ps routed margin of the specification (section
 Timing budgets), with hold repaired in the functional and the shift mode
-together (3 ps margin). The kit's LEF has no antenna rules, so the antenna
+together (8 ps margin). The kit's LEF has no antenna rules, so the antenna
 check after global routing finds nothing and adds no diodes; it stops the
 stage if the technology set-up ever brings rules that fail. Detailed routing
 starts only when setup and hold on the global routes are within 20 ps of

@@ -199,7 +199,8 @@ Tree settings tried
 The register tree was rebuilt on ``7_placed.odb`` of the same layout with
 the flow's clock cells, root buffer and 30 ps skew limit, and only the
 builder's settings changed. Figures are the builder's and the placement
-estimate's at the tree stage, before timing repair, and no trial was routed.
+estimate's at the tree stage, before timing repair. Routed trials of one
+setting follow below.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +289,52 @@ sign-off must confirm it before the setting is taken. The level-2 repeater
 on the 153 um trunk is the next candidate. It would need a root placed by
 the script, as the macro roots are, and was not estimated.
 
+Routed trials
+-------------
+
+The setting was built through routing and timed by sign-off twice. In run
+rc1, on a placement at density 0.62, the mean ``clk`` arrival at SS was
+300.7 ps, setup +52.1 ps and hold +4.0 ps. The register tree was faster,
+but the macro half-row trees were not. From the ``clk`` port, a half row of
+the north strip row needs about 250 ps through its feeders, root and leaf
+buffers, because the feeder stages are bound by their wire (about 60 ps for
+150 um of BUFx24 feed, 25 ps for 90 um of BUFx12f). The tap search then took
+the port itself for both north half rows, and their macros came only 8 to
+28 ps ahead of their registers, against the 50 ps lead.
+
+In run cl50, on the placement at density 0.50 that the layer RC work
+settled on, the same setting gave 387.9 ps, skew 27.7 ps and setup +41.4 ps,
+against 348.3 ps, 22.8 ps and +83.9 ps with the builder's default clusters
+on the same placement (run rc2). The registers there are spread further, so
+clusters of at most 120 um come in greater number and the tree grows a
+level.
+
+.. csv-table::
+   :header: run, placement density, clustering, mean arrival (ps), skew (ps), setup (ps), hold (ps)
+
+   rc1, 0.62, "32 sinks, 120 um", 300.7, 25.8 (tree stage), +52.1, +4.0
+   rc2, 0.50, default, 348.3, 22.8, +83.9, +7.0
+   cl50, 0.50, "32 sinks, 120 um", 387.9, 27.7, +41.4, +5.6
+
+Default clusters are not stable either. On two placements that differ only
+in how repair treated the reset nets (runs rc4 and rc5), the builder's own
+clusters gave 279 to 298 ps and 376 to 393 ps at the tree stage. On the
+second it let clusters grow to 64 sinks, the leaf slew rose to 63 ps, and
+the tree took a ninth level. Sign-off read 294.6 and 374.1 ps. The tree
+stage alone was then built on both placements with three settings:
+
+.. csv-table::
+   :header: setting, rc4 latency (ps), rc5 latency (ps)
+
+   default, 279.0 to 298.2, 376.3 to 393.2
+   "at most 30 sinks a cluster", 289.1 to 305.1, 278.8 to 297.4
+   "clusters of at most 80 um", 349.8 to 364.7, 283.5 to 307.3
+   "at most 32 sinks and 120 um", 293.5 to 318.5, 316.3 to 338.7
+
+A limit of 30 sinks a cluster gives the same tree depth on both, with leaf
+slews of 40 to 45 ps, and is kept (``clock_cluster_size``). The figures on
+the final layout are those of Fifth full pass.
+
 The 40 ps by which run fc was earlier than this layout was not traced,
 because its database was no longer at hand. Here the depth is set by the
 clustering rather than by the gates, so the bound on the gate enables is
@@ -365,6 +412,6 @@ since its route stage reads the final layout.
 Not checked
 -----------
 
-No tree setting was routed or signed off, and hold repair and the macro
-trees were not rebuilt in the trials. The pairs cover the setup paths of the
+Only the clustering setting was routed and signed off (runs rc1 and cl50).
+The level-2 repeater was not tried. The pairs cover the setup paths of the
 functional mode at SS only.

@@ -141,44 +141,95 @@ worse:
 A lower capacitance helps the strip paths and makes the spine optimistic, so
 no single figure meets both ends.
 
-Fix
----
+Attempts
+--------
 
-The two ends need different fixes, and both are needed, because seven of
-the ten endpoints are strip paths and three are slice-setup paths.
+Three attempts were made, each from the tables of the layout before it
+(``scripts/rc_paths.tcl`` on the layout and its sign-off extraction). Each
+was built from synthesis to the routed layout and timed by sign-off
+(``--only slack,clocks,electrical``), and the check was run on the result
+with the same method. All three keep the six-and-two scan split.
 
-1. A fanout limit of 16 for placement repair (``set_max_fanout 16`` on the
-   design before ``repair_design`` in ``flow/place_repair.tcl``). The loads
-   of ``u_setup._2523_`` are 2.6 um of Steiner length apart (98 um over 38
-   loads). The wire delay to the far end grows about as the square of the
-   tree length, so it must fall from 41 ps to about 10 ps. That needs a
-   tree under half as long, about 45 um, or 17 loads. Nets of up to 18 loads
-   on the same paths (``net311``, 12.5 um) agree within 2.5 ps.
-2. Strong drivers on the channel crossings. At 0.041 fF/um of excess
-   capacitance, a 354 um crossing stays within 28 ps (three quarters of
-   the 37.7 ps limit) only if the drivers' effective resistance is at most
-   28 / (354 x 0.041) = 1.9 kohm. That is about half of the 3.6 kohm
-   measured, so it needs at least twice the present drive: x6 or larger in
-   place of INVx2, INVx3 and BUFx3. Such drivers should be set on nets with
-   more than 60 um of Steiner length. The stages of 47 to 52 um at the
-   start of the crossings (``_3708_``, ``_3717_``, ``u_strip._0511_``)
-   differ by only 2.5 to 4.3 ps.
-3. No third attempt is recommended. A maximum wire length in placement
-   repair keeps the total channel length and the drive of the inserted
-   buffers, and the error is linear in length, so it leaves the sum. From
-   the layer RC and the 320 ps slew limit of the library, a wire alone
-   reaches the limit at 1.1 r c L^2 = 320 ps, where r c = 18.77 ohm/um x
-   0.1424 fF/um = 2.67e-3 ps/um^2. That gives L = (320 / 2.94e-3)^0.5 =
-   330 um, over twice the longest net on these paths (150 um). So a
-   derived limit would not cut them anyway. A lower density in slice setup
-   would not change the routed tree's order of loads either, since the net
-   is routed at 1.05 times its Steiner length.
+1. Fanout limit and strong drivers (run rc1). Placement repair ran with
+   ``set_max_fanout 16``. A step after electrical repair at placement and
+   at global route gives every inverter or buffer that drives a net of more
+   than 60 um (pin bounding box) at least drive 6 of its own flavour
+   (``flow/long_nets.tcl``). The channel crossings call for at most
+   1.9 kohm of driver resistance, about twice the drive of INVx2 to BUFx3.
+   The strip endpoints left the list, and so did the slice-setup ones. But
+   the fanout limit put 1,711 buffers into 1,278 nets, many of them INVx1
+   and BUFx2 with 9 to 14 loads inside the divider. Each of those stages
+   sits in bins of density 0.65 to 0.70 with 55 to 72% coupling and is 3 to
+   9 ps optimistic, so the divider's ``x_half_15`` and ``y_half_15``
+   registers rose from about +25 ps to +38 to +48.7 ps. This run also
+   carried the clustering trial of the clock tree (run record Clock
+   insertion), which moved the clock side of these paths by under 5 ps.
+2. Fanout limit of 24 and a placement density of 0.50 (run rc2). The fanout
+   limit now splits only the few nets far over the 18 loads that agreed
+   within 2.5 ps, among them the 38-load net of slice setup. The density
+   target falls from 0.62 to 0.50, because the table's optimistic nets all
+   sit at a local density of 0.65 or more, with detours of 1.1 to 1.27 and
+   most of their capacitance in coupling. The logic needs 9.6% of the free
+   area, so 0.50 leaves it room. The long-net step stays. One endpoint is
+   left over the limit, the output ``pose_ready`` at -40.7 ps. Its worst
+   path in the comparison is the reset path from ``rst_n`` at the south
+   edge to ``pose_ready`` at the north edge, across the whole die through
+   nine slew buffers, an OA222x2 with 18 fF of load and the output buffer.
+   Every stage is 2 to 5 ps pessimistic, and the 157 um net into the output
+   buffer 14.7 ps.
+3. A maximum wire length of 90 um in placement repair (run rc3), chosen so
+   that a wire's own delay, r c L^2 / 2 with the signal layer RC, stays
+   under 10 ps. It cut 2,546 buffers into 1,500 nets, most of them BUFx2,
+   whose nets then fell under the 60 um of the long-net step. On the reset
+   path to ``pose_ready`` five of the nine stages became BUFx2 or BUFx3, and
+   the endpoint went to -64.7 ps. Sign-off setup fell from +83.9 to
+   +46.2 ps.
+
+.. csv-table::
+   :header: run, settings, median capacitance error, endpoints over 37.7 ps, largest difference
+
+   Fourth full pass, "density 0.62, no limits", +5.6%, 10, -47.2 ps (``u_strip.g_bank[1].enable``)
+   rc1, "fanout 16, long-net drive 6", +7.6%, 20, +48.7 ps (``u_coord.u_divide.y_half_15[14]``)
+   rc2, "fanout 24, long-net drive 6, density 0.50", +4.2%, 1, -40.7 ps (``pose_ready``)
+   rc3, "as rc2 with wires of at most 90 um", +7.8%, 1, -64.7 ps (``pose_ready``)
+
+The settings of rc2 are kept.
+
+Later changes
+-------------
+
+Two later changes were made for the stage margins, not as attempts on this
+check, but both act on the nets that the tables point at, and the check was
+run on each layout.
+
+Run rc2b repeated rc2 with the enable bound of the clock gates taken from
+the ``clk`` ports as well (constraints). Five endpoints were then over the
+limit, the worst +78.6 ps at ``u_strip.g_bank[4].address[0]``. The net
+``net2546`` runs 254 um, 88% of it on M7, beside the address nets of the
+other banks, and extracts at 59.6 fF against 36.1 fF estimated, 78% of it
+coupling. The same endpoints lost 89.9 ps after the tree and 30.8 ps after
+routing. In run rc4 every net of more than 100 um routes at double spacing.
+The address endpoints left the list, and the stage losses fell within
+their margins, but ``pose_ready`` stood at -64.1 ps.
+
+On that reset path, repair after the tree had cut the three BUFx12f
+repeaters of placement into ten BUFx2 and BUFx3 stages, as a cure against
+crosstalk on nets ahead of asynchronous set and reset pins. In run rc5
+repair leaves those nets alone, and they route at double spacing instead.
+
+.. csv-table::
+   :header: run, change, median capacitance error, endpoints over 37.7 ps, largest difference
+
+   rc2b, "rc2, enable bound from the clk ports", +5.0%, 5, +78.6 ps (``u_strip.g_bank[4].address[0]``)
+   rc4, "nets over 100 um at double spacing", +9.4%, 2, -64.1 ps (``pose_ready``)
+   rc5, "reset nets left to spacing, not buffering", +8.9%, 0, -34.6 ps (``u_comp.frame_in``)
+
+The check passes on rc5 and on the layout of Fifth full pass, whose figures
+are given in that record.
 
 Not checked
 -----------
 
-Neither fix was run through the flow or sign-off. The predicted figures
-rest on the table's linear rule and on the tree-length argument above. The
-paths of the other 990 endpoints were not read. A fix that adds buffers in
-the channels changes the setup and hold margins of the strip paths, and the
-stage margins must be checked again after it.
+The paths of the other endpoints of each run were read only where they
+rose into the ten that differ most. The clock side was compared on the
+fourth full pass only, where it moved no endpoint by more than 9 ps.

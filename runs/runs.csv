@@ -15,3 +15,14 @@ signoff,third_full_pass,c484bdd,50.4,0,6.7,0,0,77848,48826
 signoff_slack_clocks_electrical,hmo,trial,59.7,0,3.5,,,78347,
 signoff_slack_clocks_electrical,hmo8,8175755,59.8,0,6.2,,,78361,46982
 signoff,fourth_full_pass,8175755,59.8,0,6.2,0,0,77691,46982
+signoff_slack_clocks_electrical,rc1,trial,52.1,0,4.0,,,78436,
+signoff_slack_clocks_electrical,rc2,trial,83.9,0,7.0,,,78405,
+signoff_slack_clocks_electrical,cl50,trial,41.4,0,5.6,,,78374,
+signoff_slack_clocks_electrical,rc3,trial,46.2,0,6.0,,,78299,
+signoff_slack_clocks_electrical,rc2b,trial,43.9,0,5.3,,,78208,
+signoff_slack_clocks_electrical,rc4,trial,56.7,0,4.9,,,78209,
+signoff_slack_clocks_electrical,rc5,trial,68.2,0,-0.7,,,78256,
+signoff_slack_clocks_electrical,hold14,trial,65.1,0,-0.2,,,78353,
+signoff_slack_clocks_electrical,eco10,trial,68.2,0,3.6,,,78279,
+signoff_slack,eco12,trial,68.2,0,7.1,,,78300,
+signoff_slack_clocks_electrical,cl30,trial,70.6,0,11.0,,,78299,
