@@ -36,25 +36,34 @@ them.
      - slowest edge at a register (ps)
    * - ``clk``
      - 6,484
-     - 346
-     - 9 to 11
-     - 339 to 358
+     - 389
+     - 7 to 9
+     - 279 to 297
      - 19
-     - 46
+     - 40
    * - ``ring_clk``
      - 1,348
-     - 58
-     - 6 to 7
-     - 232 to 243
-     - 11
-     - 44
+     - 79
+     - 6
+     - 239 to 244
+     - 5
+     - 30
 
 The figures are the tree builder's at the clock tree stage of the run
-recorded in First full pass. The insertion of ``clk`` is about 50 ps over the
-300 ps planned. Its deepest branches run through the clock gate of the
-coordinate pipeline (1,513 registers), which the builder balances with the
-ungated registers, and to the far corners of the north macro row, 440 um of
-route from the pin.
+recorded in Fifth full pass. Sign-off puts the mean ``clk`` arrival at
+295.2 ps at SS on that layout, against the 300 ps planned. It is made of
+about 25 ps of port input path (the BUFx4 driving cell of the constraints
+and the wire to the root), about 95 ps through the root BUFx24 and the
+trunk to the second level, and about 30 to 40 ps for each level below,
+where the branches divide only two or three ways and most buffers repeat
+a wire. A clock gate takes the place of a buffer level and does not add
+one (run record Clock insertion).
+
+Clusters are limited to 30 sinks (``clock_cluster_size``). Left to its own
+clusters, the builder let them grow to 64 sinks on one placement and took a
+ninth level, which put the mean arrival at 374 ps, against 295 ps on a
+placement next to it. Clusters of 30 gave about 290 ps at the tree stage on
+both.
 
 A gated clock of ten registers or fewer can be left without a buffer of its
 own. The stage checks every gate output after the tree and inserts a buffer
@@ -89,37 +98,40 @@ brings it nearer the target.
      - feeder and delay buffers
      - lead over the feeding registers at SS (ps)
    * - staging pair
-     - 106
-     - ``clknet_2_0__f_clk``
+     - 105
+     - ``clknet_1_0_0_clk``
      - 2 and 0
-     - 53
+     - 52
    * - north, west half
-     - 139
-     - ``clknet_1_0_0_clk``
-     - 2 and 0
-     - 53 to 61
+     - 138
+     - the ``clk`` port
+     - 5 and 0
+     - 3 to 12
    * - north, east half
-     - 119
-     - ``clknet_1_0_0_clk``
-     - 2 and 1
-     - 37 to 42
+     - 118
+     - the ``clk`` port
+     - 5 and 0
+     - 13 to 18
    * - south, west half
      - 106
-     - ``clknet_1_0_0_clk``
-     - 3 and 0
-     - 39 to 48
+     - ``clknet_0_clk``
+     - 2 and 1
+     - 57 to 66
    * - south, east half
-     - 101
-     - ``clknet_1_0_0_clk``
-     - 3 and 0
-     - 48 to 52
+     - 105
+     - ``clknet_0_clk``
+     - 2 and 2
+     - 39 to 44
 
-These are estimates at the clock tree stage of the layout recorded in Fourth
-full pass, and rest on the typical-only macro views. A whole row from one
-root took 140 to 175 ps on its own, too slow for any tap of the register
-tree, which left the north row late by 4 ps. The taps are looked for only
-ahead of the clock gates, because a macro behind a gate would be clocked
-only while its unit is enabled.
+These are estimates at the clock tree stage of the layout recorded in Fifth
+full pass, and rest on the typical-only macro views. The north half rows
+miss the 50 ps lead. Their feed from the ``clk`` port to the root amid the
+macros takes about 250 ps, because each feeder stage is bound by its wire,
+and the register tree of about 290 ps leaves no tap early enough. Their
+hold is met by the repairs instead, with delay cells on the macro inputs.
+A whole row from one root took 140 to 175 ps on its own, slower still. The
+taps are looked for only ahead of the clock gates, because a macro behind a
+gate would be clocked only while its unit is enabled.
 
 Port registers
 --------------
@@ -138,24 +150,24 @@ registers at the ports must stay near that mean. Sign-off holds them within
      - farthest port register from it (ps)
    * - ``clk``
      - slow
-     - 136
-     - 345.3
-     - 10.9
+     - 137
+     - 291.5
+     - 8.8
    * - ``clk``
      - fast
-     - 136
-     - 217.4
-     - 12.3
+     - 137
+     - 183.7
+     - 9.2
    * - ``ring_clk``
      - slow
      - 494
-     - 231.7
-     - 4.7
+     - 235.4
+     - 2.9
    * - ``ring_clk``
      - fast
      - 494
-     - 145.0
-     - 3.2
+     - 148.5
+     - 2.4
 
 Repair after the tree
 ---------------------
@@ -185,26 +197,43 @@ runs straight to its neighbour's scan input.
      - hold WNS (ps)
      - hold cells added
    * - clock tree, before repair
-     - 65.5
-     - -38.2
+     - 73.0
+     - -35.9
      - 0
    * - clock tree, after repair
      -
-     - 6.2
-     - 2,741
+     - 5.8
+     - 2,669
    * - global route, before repair
-     - 74.5
-     - -4.4
+     - 90.2
+     - -4.8
      - 0
    * - global route, after repair
-     - 74.5
-     - 7.9
-     - 206
+     -
+     - 8.0
+     - 288
+   * - routed and extracted, before the hold ECO
+     -
+     - 2.4
+     - 0
+   * - routed and extracted, after the hold ECO
+     - 63.8
+     - 12.0
+     - 532, and 40 resized
 
-Setup figures are those of the functional mode, at the slow corner, on
-estimated wires, in the layout recorded in Fourth full pass; the hold figures
-after repair include the shift mode. At global routing hold is repaired to
+Setup figures are those of the functional mode at the slow corner, on
+estimated wires up to global routing and on the layout tool's extraction
+after it, in the layout recorded in Fifth full pass. The hold figures after
+repair include the shift mode. At global routing hold is repaired to
 an 8 ps margin, which keeps hold at the routed block for the chip level, and
 only the ends under that margin are padded. Padding every end that met the
 margin as well added about 2,000 delay cells to scan paths that the tree
 stage had padded already.
+
+The estimated clock wires differ from the extracted tree by up to 15 ps
+between neighbouring branches, which left scan paths between units just
+under their hold margin at the fast corner. A last repair
+(``flow/eco_hold.tcl``) therefore extracts the routed layout, pads every end
+under 12 ps, places only the new and resized cells, and routes their nets
+again. The layout tool's extraction reads hold about 6 ps better than
+sign-off's, which the 12 ps allow for.

@@ -630,13 +630,14 @@ stages can still lose.
      - 25
 
 The margins are revised from the measured loss between each stage and
-sign-off on the worst 1,000 endpoints. On the layout recorded in Fourth full
-pass the worst loss is 95.1 ps from placement, 44.5 ps from the tree and
-20.9 ps from routing, so the margins stand. Two losses that the table does
+sign-off on the worst 1,000 endpoints. On the layout recorded in Fifth full
+pass the worst loss is 92.7 ps from placement, 31.6 ps from the tree and
+8.1 ps from routing, so the margins stand. Two losses that the table does
 not list are held down by the flow. Repair after placement changes only the
 cells of failing paths, so slack that paths had at placement is not given
 away for area, and before the tree each clock gate enable is held to the
-period less the 110 ps by which the tree clocks the gates early.
+period less the 110 ps by which the tree clocks the gates early, from the
+``clk`` registers and input ports.
 
 Fixed-point formats
 -------------------
