@@ -204,8 +204,8 @@ The simulator command stands in ``tools/``.
 Results
 -------
 
-On the layout recorded in Fourth full pass (commit 8175755) and the output
-of its whole sign-off run (``build/signoff/record3``):
+On the layout recorded in Fifth full pass (commit 3bb2d3a) and the output
+of its whole sign-off run, both made by ``make signoff`` in a clean clone:
 
 .. list-table::
    :header-rows: 1
@@ -215,33 +215,34 @@ of its whole sign-off run (``build/signoff/record3``):
      - figures
    * - scan
      - pass
-     - chains of 925, 926, 926, 925, 926, 926, 926 flops on ``clk`` and 1,344
-       on ``ring_clk``, chains 0 and 3 inverting; 7,824 of 7,832 flops on
-       chains, the 8 synchronizer flops off them; every chain shifts without
-       error
+     - chains of 1,080 flops on each of the six ``clk`` chains and 672 on
+       each of the two ``ring_clk`` chains, none inverting; 7,824 of 7,832
+       flops on chains, the 8 synchronizer flops off them; every chain
+       shifts without error
    * - SLVT
      - pass
-     - 2,023 of 46,982 logic cells (4.31%), 1.19% with taps, fill and decap
+     - 691 of 46,818 logic cells (1.48%), 0.50% with taps, fill and decap
    * - barred cells
      - pass
      - 7,824 scan flops, 21 clock gates in ``u_icg``, 8 synchronizer flops,
-       20,604 fill cells of the ``xp`` sizes
+       24,078 fill cells of the ``xp`` sizes
    * - clock cells
      - pass
-     - ``clk`` 344 nets and 6,506 clock pins, ``ring_clk`` 91 nets and 1,348
+     - ``clk`` 453 nets and 6,506 clock pins, ``ring_clk`` 84 nets and 1,348
        clock pins, all driven by listed cells
    * - outline
      - pass
-     - die 339.552 x 440.904 um, core aspect 1.300, utilization 52.5% (53.0%
+     - die 339.552 x 440.904 um, core aspect 1.300, utilization 52.5% (52.9%
        with taps)
    * - margins
      - pass
-     - worst loss 95.1 ps (placement), 44.5 ps (tree), 20.9 ps (route);
-       medians 20.2, 2.4 and -6.7 ps
+     - worst loss 92.7 ps (placement), 31.6 ps (tree), 8.1 ps (route);
+       medians 22.8, 5.9 and -7.6 ps
    * - RC
      - fail
-     - median capacitance error +5.6% over 3,512 nets (pass); 10 of the worst
-       1,000 endpoints differ by more than 37.7 ps, largest -47.2 ps
+     - median capacitance error +9.3% over 4,041 nets (pass); 1 of the worst
+       1,000 endpoints differs by more than 37.7 ps, -42.3 ps at
+       ``u_comp.frame_in``
    * - four-state reset
      - pass
      - 510 samples, none unknown
