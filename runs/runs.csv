@@ -26,3 +26,5 @@ signoff_slack_clocks_electrical,hold14,trial,65.1,0,-0.2,,,78353,
 signoff_slack_clocks_electrical,eco10,trial,68.2,0,3.6,,,78279,
 signoff_slack,eco12,trial,68.2,0,7.1,,,78300,
 signoff_slack_clocks_electrical,cl30,trial,70.6,0,11.0,,,78299,
+signoff,fifth_full_pass,3bb2d3a,70.6,0,11.0,0,0,78299,46818
+signoff_release,release_1_0,29f4a9d,70.6,0,11.0,0,0,78299,46818
