@@ -6,10 +6,13 @@ of them, one per eye, and each has its own camera stream, pose port, ring and
 compositor port. The block is timed at SS (0.63 V, 100 C) for setup, at FF
 (0.77 V, 0 C) for hold and at TT (0.70 V, 25 C) for power.
 
-Figures in these notes come from the run recorded in Fourth full pass (the
-layout of commit 8175755, built from the RTL frozen at commit c70a58f) and
+Figures in these notes come from the run recorded in Fifth full pass (the
+layout of commit 3bb2d3a, built from the RTL frozen at commit c70a58f) and
 from the hand-off views built on that layout, unless a row names another
-source.
+source. Release 1.0 is the layout and sign-off of commit 29f4a9d, recorded in
+the run record Release 1.0. That commit differs from 3bb2d3a only in
+documents, run records and the list of open targets, so the release carries
+the layout of these figures.
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +22,9 @@ source.
    * - frozen RTL
      - c70a58f
    * - layout of the figures below
-     - 8175755 (Fourth full pass)
+     - 3bb2d3a (Fifth full pass)
    * - release 1.0
-     - the commit named in the run record Release 1.0
+     - 29f4a9d (Release 1.0)
 
 Pins
 ----
@@ -111,43 +114,47 @@ uncertainty assumed inside the block is 28 ps for setup and 8 ps for hold.
    * - ``clk``
      - 6,484
      - SS
-     - 360.5
-     - 341.8 to 370.0
+     - 295.2
+     - 285.3 to 310.1
    * - ``clk``
      - 6,484
      - TT
-     - 283.4
-     - 266.8 to 291.5
+     - 226.4
+     - 218.6 to 240.5
    * - ``clk``
      - 6,484
      - FF
-     - 239.4
-     - 223.2 to 248.1
+     - 188.6
+     - 180.5 to 202.4
    * - ``ring_clk``
      - 1,348
      - SS
-     - 226.0
-     - 222.4 to 230.0
+     - 231.5
+     - 227.8 to 234.1
    * - ``ring_clk``
      - 1,348
      - TT
-     - 172.4
-     - 167.3 to 176.7
+     - 176.4
+     - 172.7 to 179.1
    * - ``ring_clk``
      - 1,348
      - FF
-     - 141.6
-     - 135.1 to 145.9
+     - 145.1
+     - 141.5 to 148.2
 
 The 22 macro clock pins and the 21 clock gates of ``clk`` are clocked ahead
-of the registers and are not in the table. Each group of macros is clocked
-50 ps ahead of the mean arrival of the registers that feed it, which covers
-the macros' 50 ps hold. At the clock tree stage of Fourth full pass the
-macro clock pins were reached 291 to 324 ps after the clock pin at SS, 37 to
-61 ps ahead of their groups' registers (Clock trees, Macro clocks). These are
-estimates on the typical-only macro views and on estimated wires. The macro
-clock arrival was not measured on the routed layout, nor at FF or TT,
-because the sign-off output holds no arrival at the macro clock pins.
+of the registers and are not in the table. Each group of macros is meant to
+be clocked 50 ps ahead of the mean arrival of the registers that feed it,
+which covers the macros' 50 ps hold. At the clock tree stage of Fifth full
+pass the macro clock pins were reached 216 to 273 ps after the clock pin at
+SS. The staging pair led its registers by 52 ps and the south row by 39 to
+66 ps, but the north row only by 3 to 18 ps, because its long feed from the
+``clk`` pin leaves no tap on the register tree early enough (Clock trees,
+Macro clocks). Delay cells on the inputs of the north macros give them their
+hold instead. These are estimates on the typical-only macro views and on
+estimated wires. The macro clock arrival was not measured on the routed
+layout, nor at FF or TT, because the sign-off output holds no arrival at the
+macro clock pins.
 
 The timing views also carry a minimum and a maximum clock tree path for each
 clock pin. These are the timing model's own figures, not the register
@@ -161,8 +168,9 @@ block. It counts from the mean clock arrival at the registers of the port's
 clock. The constraints take it from the sign-off command's procedure
 ``at_mean_arrival``, which names the register whose arrival lies nearest that
 mean as the reference (``-reference_pin``). Sign-off also holds every port
-register within 30 ps of the mean. The farthest one was 13.1 ps away in
-Fourth full pass.
+register within 30 ps of the mean. In Fifth full pass the farthest one was
+10.7 ps away in ``func`` and 14.3 ps in ``shift``, where the registers of the
+scan ports count as well.
 
 .. list-table::
    :header-rows: 1
@@ -301,17 +309,16 @@ to one clock and has no lockup latch.
    * - 0 to 5
      - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``clk``
-     - about 1,080
+     - 1,080
    * - 6 and 7
      - ``scan_in[7:6]``, ``scan_out[7:6]``
      - ``ring_clk``
-     - about 672
+     - 672
 
 The chains of each clock are stitched by location to within 10% of each
-other. The lengths above divide the 6,480 ``clk`` and 1,344 ``ring_clk``
-scan flops of Fourth full pass by the number of chains. That layout still
-had seven ``clk`` chains and one ``ring_clk`` chain, and no layout has been
-built with the present split yet, so the exact lengths are not known. In
+other. The lengths above are those of the layout of Fifth full pass, whose
+6,480 ``clk`` and 1,344 ``ring_clk`` scan flops came out in equal chains,
+and each chain shifted through without error (Project checks, Scan shift). In
 ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 5 ns.
 The ``clk`` and ``ring_clk`` chains can be shifted apart, each with the
 other clock stopped.
@@ -362,11 +369,11 @@ assumes, so the drop is higher than those figures would make it.
    * - figure
      - value
    * - power at TT, ``func``, workload run
-     - 100.2 mW
+     - 100.3 mW
    * - static IR drop on ``VDD``, fed at the bumps
-     - 1.13% (7.89 mV)
+     - 1.15% (8.02 mV)
    * - static IR drop on ``VSS``, fed at the bumps
-     - 1.98% (13.9 mV)
+     - 2.28% (16.0 mV)
 
 The drop inside the block is taken from ideal supplies at the bump points.
 The chip's own drop up to those points adds to it, so the chip must hold the
@@ -429,8 +436,11 @@ The commit and the layout (the SHA-256 of ``final.def``, which sign-off also
 records) stand on the second line of the LEF, both netlists and both SDC
 files, in the ``comment`` of each Liberty library and at the head of the
 manifest. SPEF and GDS carry no such line, so the manifest is their record. A
-commit with uncommitted changes is marked ``-dirty``. The views of Fourth
-full pass record ``8175755913e7-dirty``.
+commit with uncommitted changes is marked ``-dirty``. The views of Fifth
+full pass record ``1a7c44759e6e-dirty`` and the layout SHA-256
+``c4ea9007…``. They were made in a clone of commit 1a7c447, which differs
+from 3bb2d3a only in run records, after the sign-off run had written its
+figures into ``runs/signoff.csv``.
 
 Timing views
 ~~~~~~~~~~~~
@@ -472,9 +482,9 @@ does not have. The written file holds their result. Every port delay refers
 to the clock pin of the register that they chose in that session
 (``-reference_pin``), and clocks are propagated. It serves flat timing with
 ``reproj.v`` and the SPEF. Sign-off chooses the reference afresh at each
-corner. On Fourth full pass the written files name
-``u_setup.slot[265]$_DFFE_PP_`` and ``u_ring.frame[237]$_DFF_P_``, whose
-latencies are within 2.3 ps of those of sign-off's references at SS and FF,
+corner. On Fifth full pass the written files name
+``u_setup.h12[1]$_DFF_P_`` and ``u_ring.frame[143]$_DFF_P_``, whose
+latencies are within 0.9 ps of those of sign-off's references at SS and FF,
 so a flat run can differ from sign-off by that much. The file keeps the
 driving cells and loads of the specification.
 
@@ -494,17 +504,19 @@ the table of Clocks.
 Sign-off counts each budget from the reference register's own arrival
 instead, late in a setup check and early in a hold check, with the 5%
 derate on it. Input paths therefore have less slack in sign-off than at the
-chip level and output paths more, by 20 to 32 ps on the ports below. 5% of
-the latency accounts for 18 ps of it at SS and 12 ps at FF. The remainder,
-7 to 14 ps, was not traced further. The view must be judged against the
+chip level and output paths more, by 16 to 38 ps on the ports below. 5% of
+the latency accounts for 15 ps of it at SS and 9 ps at FF. The remainder,
+7 to 23 ps, was not traced further. The largest difference is the
+``comp_pixel`` output setup at SS. The view must be judged against the
 flat block, which shares its reference.
 
-The figures come from ``make handoff handoff-compare`` run on the layout of
-Fourth full pass (``final.def`` SHA-256 ``457dd2aa…``) against the sign-off
-output of that run. Slack and arrival are in ps, and the worst port of each
-group is shown. The sign-off column gives the worst clocked path of each
-group. The ``rst_n`` path to ``pose_ready`` (154.2 ps at SS) is a reset
-bound, not a port budget, and is left out.
+The views were made by ``make signoff`` in Fifth full pass, and
+``make handoff-compare`` was then run on the same build folder (``final.def``
+SHA-256 ``c4ea9007…``) against the sign-off output of that run. Slack and
+arrival are in ps, and the worst port of each group is shown. The sign-off
+column gives the worst clocked path of each group. The ``rst_n`` path to
+``pose_ready`` (235.6 ps at SS) is a reset bound, not a port budget, and is
+left out.
 
 .. list-table::
    :header-rows: 1
@@ -517,75 +529,80 @@ bound, not a port budget, and is left out.
      - view, chip level
    * - ``clk`` minimum period (943 less the worst setup slack), estimate
      - SS
-     - 883.2
+     - 872.4
      -
-     - 890.6
+     - 879.2
    * - ``comp_pixel`` arrival at the port, late
      - SS
      -
-     - 575.8
-     - 581.6
+     - 518.1
+     - 524.3
    * - ``comp_pixel`` output setup slack
      - SS
-     - 116.0
-     - 86.7
-     - 80.9
+     - 117.2
+     - 79.1
+     - 72.9
    * - ``pose_ready`` output setup slack
      - SS
-     - 243.9
-     - 212.1
-     - 206.3
+     - 275.0
+     - 247.9
+     - 241.5
    * - ``comp_line_start`` setup slack
      - SS
-     - 86.6
-     - 111.3
-     - 108.7
+     - 102.6
+     - 126.0
+     - 126.4
    * - ``comp_frame_start`` setup slack
      - SS
-     - 70.5
-     - 96.4
-     - 96.3
+     - 82.6
+     - 111.2
+     - 108.6
    * - ``isp_*`` setup slack
      - SS
-     - 234.0
-     - 260.0
-     - 264.5
+     - 228.6
+     - 255.1
+     - 259.3
    * - ``pose_*`` input setup slack
      - SS
-     - 121.6
-     - 147.0
-     - 149.8
+     - 129.2
+     - 153.9
+     - 157.0
    * - ``comp_pixel`` arrival at the port, early
      - FF
      -
-     - 290.3
-     - 293.3
+     - 235.2
+     - 238.7
    * - ``comp_pixel`` output hold slack
      - FF
-     - 62.9
-     - 42.9
-     - 45.9
+     - 54.8
+     - 38.6
+     - 42.1
    * - ``comp_line_start`` hold slack
      - FF
-     - 24.2
-     - 45.2
-     - 45.7
+     - 19.2
+     - 38.5
+     - 36.7
    * - ``comp_frame_start`` hold slack
      - FF
-     - 23.9
-     - 44.3
-     - 44.3
+     - 33.7
+     - 49.9
+     - 49.9
    * - ``isp_*`` hold slack
      - FF
-     - 12.3
-     - 33.2
-     - 29.6
+     - 17.0
+     - 34.3
+     - 29.8
    * - ``pose_*`` input hold slack
      - FF
-     - 11.3
-     - 33.3
-     - 30.1
+     - 13.9
+     - 33.4
+     - 29.6
 
-The views agree with the flat block within 6 ps on every port group. The
+The views agree with the flat block within 6.4 ps on every port group. The
 fast view carries the fast arrival at the ports, since the SS view gives an
-early ``comp_pixel`` arrival of 464.4 ps against the FF figure above.
+early ``comp_pixel`` arrival of 402.5 ps against the FF figure above.
+
+Hold at the ports rests on the last hold repair of the layout, which runs on
+the extracted routed layout (``flow/eco_hold.tcl``) and pads every end under
+a 12 ps margin (Clock trees, Repair after the tree). Sign-off reads the
+worst hold inside the block as 11.0 ps at FF, on a scan path.
