@@ -138,7 +138,8 @@ Port registers
 
 Port budgets count from the mean clock arrival at the registers, so the
 registers at the ports must stay near that mean. Sign-off holds them within
-30 ps of it on ASAP7. The stage reports the farthest one.
+5% of the period of it (47.2 ps for ``clk`` in ``func``). The stage reports
+the farthest one.
 
 .. list-table::
    :header-rows: 1

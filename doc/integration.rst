@@ -168,7 +168,8 @@ block. It counts from the mean clock arrival at the registers of the port's
 clock. The constraints take it from the sign-off command's procedure
 ``at_mean_arrival``, which names the register whose arrival lies nearest that
 mean as the reference (``-reference_pin``). Sign-off also holds every port
-register within 30 ps of the mean. In Fifth full pass the farthest one was
+register within 5% of the period of the mean (47.2 ps for ``clk`` in
+``func``). In Fifth full pass the farthest one was
 10.7 ps away in ``func`` and 14.3 ps in ``shift``, where the registers of the
 scan ports count as well.
 
