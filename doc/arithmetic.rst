@@ -150,6 +150,29 @@ A sample is a *miss* if it is far, if ``x8 < 0`` or ``y8 < 0``, if
 of the bound camera frame is not served. A miss gives the border colour
 and increments the miss counter.
 
+Column clamp from release 1.2
+-----------------------------
+
+Release 1.2 is the frozen design with one functional change, made as an
+engineering change on its routed layout. Up to release 1.1 a sample left or
+right of the camera image is a miss, which draws a border stripe at the side
+of the display during a head turn. From release 1.2 such a sample repeats the
+image's edge column. For a sample that is not far, the column is clamped
+before it is split:
+
+.. code-block:: text
+
+   x8c = min(max(x8, 0), 2047 * 256)
+   x0 = x8c >>> 8,  wx = x8c[7:0],  x1 = min(x0 + 1, 2047)
+
+``y0``, ``wy`` and ``y1`` are unchanged. A sample is then a miss if it is
+far, if ``y8 < 0``, if ``y0 > cam_rows - 1``, or if camera row ``y0`` or
+``y1`` of the bound camera frame is not served. A sample left of the image
+therefore takes column 0 with ``wx`` = 0, and one right of it column 2,047
+with ``wx`` = 0. Samples above or below the image, far samples and samples
+on rows that are not served still give the border colour and count as
+misses. The gather, the filter, the counters and the ports are unchanged.
+
 Bilinear filter
 ---------------
 
