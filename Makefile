@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 all: place
 
 include tools/tools.mk
+include eco/eco.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/tech/layer_rc.mk

@@ -1,0 +1,31 @@
+# Engineering change 1, the column clamp. The frozen sources stay as they
+# are; the change is applied to copies of them under the ECO's build folder,
+# and its layout is made from the frozen routed database.
+
+ECO := eco1
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-src eco-bench
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_BUILD)/stamps/src.stamp: FORCE
+	@mkdir -p $(ECO_BUILD)/stamps
+	@scripts/content_stamp.sh $@ $(RTL_FILES) $(wildcard tb/*.sv model/*.sv) $(ECO_PATCHES)
+
+# a patch that no longer applies exactly stops the build
+$(ECO_SRC)/patched: $(ECO_BUILD)/stamps/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	done
+	touch $@
+
+eco-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(ECO)_bench
