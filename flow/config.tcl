@@ -72,6 +72,8 @@ set strap_m8 {1.6 21.6}
 set strap_m9 {1.6 21.6}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+set rail_end_strap_inset 0.4
+set rail_end_strap_clearance 0.6
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

@@ -17,6 +17,61 @@ foreach layer {M5 M6 M7 M8 M9} {
   lassign [set strap_[string tolower $layer]] width pitch
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset [expr {$pitch / 4}]
 }
+
+# Rows that end at a macro channel can run several um past the last strap of
+# a net, since the strap pattern does not know where the channels are. A
+# buffer on such a rail end draws its current through the thin rails alone
+# (the VSS drop peaked at the north-west macro clock root this way). Each
+# rail end that is more than half a pitch from its net's nearest strap gets
+# a strap of its own just inside the row.
+lassign $strap_m5 width pitch
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set microns [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($microns)}]
+set core_right [expr {[$core xMax] / double($microns)}]
+set strap_x [dict create]
+for {set x [expr {$core_left + $pitch / 4}]} {$x < $core_right} {set x [expr {$x + $pitch}]} {
+  dict lappend strap_x VSS $x
+  dict lappend strap_x VDD [expr {$x + $pitch / 2}]
+}
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend segments [list [expr {[$box xMin] / double($microns)}] [expr {[$box xMax] / double($microns)}]]
+}
+set rail_end_straps 0
+foreach segment [lsort -unique $segments] {
+  lassign $segment left right
+  foreach {edge inward} [list $left 1 $right -1] {
+    if {abs($edge - $core_left) < 0.01 || abs($edge - $core_right) < 0.01} continue
+    foreach net {VSS VDD} {
+      set hang $pitch
+      foreach x [dict get $strap_x $net] {
+        if {$x >= $left && $x <= $right} {
+          set hang [expr {min($hang, abs($x - $edge))}]
+        }
+      }
+      if {$hang <= $pitch / 2} continue
+      # nearest place inside the row that keeps clear of the regular straps
+      for {set inset $rail_end_strap_inset} {$inset < $pitch / 2} {set inset [expr {$inset + 0.048}]} {
+        set x [expr {$edge + $inward * $inset}]
+        set clear 1
+        foreach other [concat [dict get $strap_x VSS] [dict get $strap_x VDD]] {
+          if {abs($other - $x) < $rail_end_strap_clearance} {
+            set clear 0
+          }
+        }
+        if {$clear} break
+      }
+      add_pdn_stripe -grid core -layer M5 -width $width -pitch [expr {$core_right - $core_left}] \
+        -offset [expr {$x - $core_left - $width / 2}] -number_of_straps 1 -nets $net
+      incr rail_end_straps
+    }
+  }
+}
+puts "rail-end straps: $rail_end_straps"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
