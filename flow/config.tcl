@@ -98,6 +98,16 @@ set supply_layers {M8 M9}
 set place_density 0.50
 set strip_control_pins {addr_in ce_in we_in}
 set register_margin 4.0
+# The compositor has no retiming stage. Its output registers are held in a
+# strip along their pins, and its inputs keep a strong buffer at the pin, so
+# no long port net is left to a register or to the outside driver. The input
+# registers stay with their loads, because the port budgets need hold delay
+# on those paths, which a register at the pin would take from the placement
+# margin.
+set edge_register_interfaces {comp_pixel}
+set edge_register_depth 10.0
+set edge_register_margin 6.0
+set edge_buffer_interfaces {comp_line_start comp_frame_start}
 set setup_margin 100
 # Fanout and long-net drive keep the placement estimate within the RC target
 # (run record Layer RC paths).

@@ -93,6 +93,83 @@ foreach macro [$block getInsts] {
 }
 puts "address and control registers held beside their macros: $guided"
 
+# Port registers of the listed interfaces are held in a strip along their
+# pins: forward from an input port through gates to the registers that it
+# feeds, back from an output port through buffers and inverters to its register.
+proc port_cells {net direction} {
+  set cells {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 3 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        set master [$cell getMaster]
+        if {[$master isBlock]} continue
+        if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+          lappend cells $cell
+          if {[$master isSequential]} continue
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+          lappend cells $cell
+          if {[$master isSequential] || ![regexp {^(BUF|INV)} [$master getName]]} continue
+          lappend next [[$cell findITerm A] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $cells]
+}
+
+set edge_ports {}
+foreach {name clock direction budget ports} $port_interfaces {
+  if {$name in $edge_register_interfaces} {
+    foreach pattern $ports {
+      lappend edge_ports {*}[lsort [get_ports $pattern]]
+    }
+  }
+}
+set core [$block getCoreArea]
+set depth [expr {round($edge_register_depth * 1000)}]
+set margin [expr {round($edge_register_margin * 1000)}]
+set pins_low 1e12
+set pins_high -1e12
+set edge_cells {}
+foreach port $edge_ports {
+  set bterm [$block findBTerm [get_full_name $port]]
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found || $x < [$core xMax]} {
+    error "port [$bterm getName] is not placed on the east edge"
+  }
+  set pins_low [expr {min($pins_low, $y)}]
+  set pins_high [expr {max($pins_high, $y)}]
+  set edge_cells [concat $edge_cells [port_cells [$bterm getNet] [$bterm getIoType]]]
+}
+set edge_cells [lsort -unique $edge_cells]
+set edge_flops 0
+foreach cell $edge_cells {
+  if {[[$cell getMaster] isSequential]} {
+    incr edge_flops
+  }
+}
+if {$edge_flops == 0} {
+  error "no port registers found for $edge_register_interfaces"
+}
+set region [odb::dbRegion_create $block edge_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$core xMax] - $depth}] [expr {int($pins_low) - $margin}] \
+  [$core xMax] [expr {int($pins_high) + $margin}]
+set group [odb::dbGroup_create $region edge_registers]
+foreach cell $edge_cells {
+  $group addInst $cell
+}
+puts "port registers held at the east pins: $edge_flops, with [expr {[llength $edge_cells] - $edge_flops}] gates"
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

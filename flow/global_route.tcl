@@ -30,6 +30,8 @@ repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 source flow/shift_mode.tcl
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+# hold repair can leave a rebuffered long net on a weak driver
+size_long_net_drivers $long_net_length $long_net_drive
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $build_dir/reports/congestion_repaired.rpt

@@ -27,26 +27,38 @@ proc net_span {net} {
   return [list $length $driver]
 }
 
-# Long nets get an inverter or buffer of at least the given drive. The
-# placement estimate prices every um of wire alike, but a net that crosses
-# the sparse channels between macros extracts with less capacitance than the
-# spine's, and a weak driver turns that difference into tens of ps over a
-# crossing. A strong driver keeps the estimate close to extraction.
+# Long nets get an inverter or buffer of at least the given drive, and a
+# logic gate that drives one gets the strongest drive of its function up to
+# that. The placement estimate prices every um of wire alike, but a net that
+# crosses the sparse channels between macros extracts with less capacitance
+# than the spine's, and a weak driver turns that difference into tens of ps
+# over a crossing. A strong driver keeps the estimate close to extraction.
 proc size_long_net_drivers {min_length min_drive} {
   set sized 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     lassign [net_span $net] length driver
-    if {$driver eq "" || $length < $min_length} continue
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(INV|BUF)x(\d+)f?_(ASAP7_75t_\w+)$} $master -> kind drive suffix]} continue
-    if {$drive >= $min_drive} continue
+    if {$driver eq "" || $length < $min_length || [$driver isDoNotTouch]} continue
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    if {![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> kind drive fast suffix]} continue
+    if {$drive >= $min_drive || $kind in {ICG CKINVDC TIEHI TIELO}} continue
     if {$kind eq "INV"} {
       set target INVx${min_drive}_$suffix
-    } else {
+    } elseif {$kind eq "BUF"} {
       set target BUFx${min_drive}f_$suffix
+    } else {
+      set target ""
+      set best $drive
+      foreach cell [get_lib_cells -quiet ${kind}x*_$suffix] {
+        if {[regexp "^${kind}x(\\d+)${fast}_$suffix\$" [get_name $cell] -> strength]
+            && $strength > $best && $strength <= $min_drive} {
+          set target [get_name $cell]
+          set best $strength
+        }
+      }
     }
-    if {[get_lib_cells -quiet $target] eq ""} continue
+    if {$target eq "" || [get_lib_cells -quiet $target] eq ""} continue
     replace_cell [$driver getName] $target
     incr sized
   }

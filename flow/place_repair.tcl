@@ -18,6 +18,36 @@ repair_design
 source flow/long_nets.tcl
 size_long_net_drivers $long_net_length $long_net_drive
 
+# Every port keeps the buffer at its pin, which timing repair would
+# otherwise be free to take out when it rebuffers a port net. The input
+# buffers of the listed interfaces drive long nets, so they get full drive.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set strong 0
+  foreach {name clock direction budget ports} $port_interfaces {
+    if {$name in $edge_buffer_interfaces && [$bterm getName] in [get_full_name [get_ports $ports]]} {
+      set strong 1
+    }
+  }
+  set found 0
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![regexp {^BUFx\d+f?_(ASAP7_75t_\w+)$} [[$buffer getMaster] getName] -> suffix]} continue
+    if {$strong} {
+      replace_cell [$buffer getName] BUFx${long_net_drive}f_$suffix
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    incr held
+    set found 1
+  }
+  if {$strong && !$found} {
+    error "port [$bterm getName] has no input buffer"
+  }
+}
+puts "port buffers held at their pins: $held"
+
 detailed_placement
 
 # timing repair, with SLVT kept for later stages unless the settings free it
