@@ -286,3 +286,215 @@ first one at which every ``disp_rows`` that the core's copy may hold prepares
 the same next row.
 ``dropped_pixels``, ``invalid_rows`` and ``miss_count`` are not driven to
 their limits. Scan is not exercised here.
+
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds the column clamp of Arithmetic, Column clamp from release
+1.2. The frozen testbench and model stay as they are. The engineering change
+carries a bench patch that ``make eco-src`` applies to copies of them,
+together with the RTL patch, and the change's design description names those
+copies with the same twelve runs.
+
+In the patched model a sample that is not far takes its column from ``x8``
+clamped to 0 to 2,047 x 256, and it is a miss only when it is far, above or
+below the image, or on a row that is not served. Each ``reproj_row`` also
+holds ``x8``, ``y8``, ``far`` and ``border`` for every pixel, and
+``cam_rows``. The testbench sorts every pixel that it has compared by the side
+of the image that its source lies on (inside, left, right), and every border
+pixel also by its cause (far, above or below the image, rows not served, sync
+error row). Each directed case compares its own counts after its rows have
+left, and reports an error when none of the pixels that it exists for was
+checked, so the run ends with ``BENCH FAIL``.
+
+New cases
+~~~~~~~~~
+
+The clamp cases are a part of their own in the border run, between the
+release 1.1 frames and the served-row boundary. Camera and display frames are
+both 20 rows, so display row v finds camera rows v - 15 to v + 1 served. The
+source is scaled by 1.05 about the principal point (a translation of 0.0476 m
+towards the plane), which takes about 50 columns past each edge and puts
+display rows 1 and 19 on the first and last camera row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run and rows
+     - checked pixels
+   * - left and right of the image on served rows
+     - border, scaled source, rows 16 to 19 of the first frame and 1 to 15 of
+       the second
+     - 931 left, 912 right
+   * - the four image corners
+     - border, scaled source, rows 1 and 19
+     - 50, 49, 50, 49
+   * - the four image corners
+     - identity, every frame
+     - 3 each
+   * - left of the image and above it
+     - border, scaled source, row 0 of the second frame
+     - 49 border
+   * - left and right of the image on rows not served
+     - border, scaled source moved two rows down, rows 16 and 17 of the second
+       frame
+     - 98 and 96 border
+   * - left and right of the image below it
+     - border, as above, rows 18 and 19
+     - 98 and 96 border
+   * - head turn across both edges
+     - border, third and fourth frame, a yaw of -0.3, -0.1, 0.1 and 0.3 rad
+       slice by slice
+     - 6,055 left in the left turn, 2,921 right in the right turn
+   * - identity warp unchanged
+     - identity, no sample outside the image and no border pixel
+     - 129,024
+   * - head turns in random traffic
+     - random, every pose with a yaw of up to 8,000 x 2\ :sup:`-16` rad and a
+       pan of up to 400 pixels
+     - 506 right (seed 1), none (seed 3), 1,164 left (seed 5)
+
+The yaw and pan of the random runs come from a generator of their own, so
+every other draw of a seed, its reset included, is the same as in release 1.1.
+
+Border pixels
+~~~~~~~~~~~~~
+
+Two release 1.1 cases drew their border from columns off the side of the
+image. The pose of the configuration-update run that covers row 17 now moves
+the source 1.5 rows down instead of one row up, so rows 16 to 19 leave the
+served rows right of about column 820 (row 19 goes below the image). The
+second update is made about 600 cycles into row 17, and the 1,024 border
+pixels of that row's second half are what a load during the row would
+change. The border run's case left of the image also lies above the served
+window or above the image, so it keeps its border and is now counted as such.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - border pixels that the run relies on
+     - count
+   * - border
+     - far samples, below the image, left of the image on rows not served or
+       above it, the served-row boundary
+     - 7,440, 32,768, 10,800, 6,144
+   * - config_update
+     - the row after the update during ``rst_n``, the row after each of the
+       seven updates after ``rst_n``, the second half of row 17
+     - 2,048 each, 1,024
+   * - core_reset
+     - the row after each of the 13 resets during a pose, the rows after
+       ``rst_n`` in mid-traffic
+     - 26,624, 20,480
+   * - camera_errors
+     - rows not served in the frame with row errors
+     - 34,667
+   * - ring
+     - the row after shifting from the first ring cycle, the rows at the
+       line-start spacing
+     - 2,048, 4,096
+   * - reset_sweep
+     - exactly one row in each of the 52 steps
+     - 106,496
+
+The workload, identity and slices runs rely on no border pixel.
+
+The per-step count of the reset sweep first read 23 pixels a step. The task
+that waits for the traffic to end could resume on the edge of the last line
+start before the model had taken it, and then returned 40 cycles later,
+while the row was still being sent. The rows were all compared, because the
+next step waits for the status, but a per-row check made right after the
+wait saw only the start of the row. The wait now also holds while
+``comp_line_start`` is high.
+
+Results
+~~~~~~~
+
+Sign-off's bench check passes all twelve runs on the patched RTL in
+15.7 s of RTL simulation. The times below are the simulator's wall times of
+the same runs, four at a time on four cores. An error is a wrong pixel or a
+report of the testbench, and the miss count is the one read over the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time (s)
+     - patched bench on the release 1.1 RTL
+   * - ``+test=workload``
+     - 1.2
+     - fails, 23 errors and the miss count
+   * - ``+test=identity``
+     - 2.0
+     - passes
+   * - ``+test=border``
+     - 3.8
+     - fails, 10,823 errors from row 16 of the scaled source, and the miss
+       count (115,884 read, 105,065 expected)
+   * - ``+test=slices``
+     - 2.3
+     - fails, 103 errors and the miss count
+   * - ``+test=core_reset``
+     - 1.1
+     - fails, 4 errors and the miss count
+   * - ``+test=camera_errors``
+     - 1.4
+     - fails, 5 errors
+   * - ``+test=ring``
+     - 1.3
+     - passes
+   * - ``+test=config_update``
+     - 1.0
+     - fails, 39 errors and the miss count
+   * - ``+test=reset_sweep``
+     - 1.0
+     - passes
+   * - ``+test=random +seed=1``
+     - 1.1
+     - fails, 506 errors and the miss count
+   * - ``+test=random +seed=3``
+     - 0.5
+     - passes
+   * - ``+test=random +seed=5``
+     - 0.9
+     - fails, 1,164 errors
+
+On the release 1.1 RTL every pixel that the patched model takes from an edge
+column shows the border colour, and the run fails on it. The four runs that
+pass there reach no sample off the side of the image.
+
+Four hand-made changes of the clamp were each caught by the border run and
+by others: the weight taken from the unclamped position (five runs), the right
+edge clamped to column 2,046 (six runs), no left clamp (five runs) and the
+two sides swapped (six runs).
+
+A configuration load during a row is still caught. Sign-off's mutant that
+inverts ``!row_active`` in the load condition of ``ring_sync`` fails the
+configuration-update run, as it did in release 1.1. A copy of the patched RTL
+without that term fails the same run with 1,230 wrong pixels, from pixel 818
+of row 17 on, which show the new border 0xd0d0d0d0d in place of
+0x0c00c00c0. With the release 1.1 pose the same copy compares every pixel
+correctly, because row 17 then has no border pixel after the update, and only
+the count of those pixels fails the run.
+
+Sign-off's coverage check on the patched RTL reaches 100% of the lines (876
+of 876) and 98.98% of the branches (388 of 392), and both arms of the column
+clamp are reached. Its mutant check catches 30 of 30 mutants over all modules
+and 19 of 20 in control logic. The survivor is the issue-column mutant of
+``coord_gen`` that is shown above to be equivalent. No drawn mutant falls in
+the clamp itself, which the four hand-made changes cover.
+
+Not checked in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Random seed 3 reaches no sample off the side of the image on a served row,
+seed 1 reaches only the right side and seed 5 only the left. The sample
+classes come from the model's own source positions, so the counts show that a
+case was reached and compared, not that the model's projection is right. A
+source between column 2,047 and 2,048 is served with or without the clamp and
+gives the same pixel, so no test can tell whether its weight is clamped. The
+sweep turns in four steps of one slice each, and the perspective of the
+right turn puts part of the columns right of the image on rows that are not
+served or below the image.
