@@ -150,13 +150,13 @@ A sample is a *miss* if it is far, if ``x8 < 0`` or ``y8 < 0``, if
 of the bound camera frame is not served. A miss gives the border colour
 and increments the miss counter.
 
-Column clamp from release 1.2
+Column clamp from release 1.1
 -----------------------------
 
-Release 1.2 is the frozen design with one functional change, made as an
-engineering change on its routed layout. Up to release 1.1 a sample left or
+Release 1.1 is the frozen design with one functional change, made as an
+engineering change on its routed layout. Up to release 1.0 a sample left or
 right of the camera image is a miss, which draws a border stripe at the side
-of the display during a head turn. From release 1.2 such a sample repeats the
+of the display during a head turn. From release 1.1 such a sample repeats the
 image's edge column. For a sample that is not far, the column is clamped
 before it is split:
 

@@ -314,8 +314,8 @@ when it lies inside the image and both its rows are served rows of the bound
 camera frame. Any other sample gives the border colour from the ring and
 increments ``miss_count``. The exact conditions are given in Arithmetic,
 Sample position and range.
-From release 1.2 a sample left or right of the image takes the image's edge
-column instead (Arithmetic, Column clamp from release 1.2).
+From release 1.1 a sample left or right of the image takes the image's edge
+column instead (Arithmetic, Column clamp from release 1.1).
 
 Slices and pose
 ~~~~~~~~~~~~~~~

@@ -287,10 +287,10 @@ the same next row.
 ``dropped_pixels``, ``invalid_rows`` and ``miss_count`` are not driven to
 their limits. Scan is not exercised here.
 
-Release 1.2 bench
+Release 1.1 bench
 -----------------
 
-Release 1.2 adds the column clamp of Arithmetic, Column clamp from release
+Release 1.1 adds the column clamp of Arithmetic, Column clamp from release
 1.2. The frozen testbench and model stay as they are. The engineering change
 carries a bench patch that ``make eco-src`` applies to copies of them,
 together with the RTL patch, and the change's design description names those
@@ -311,7 +311,7 @@ New cases
 ~~~~~~~~~
 
 The clamp cases are a part of their own in the border run, between the
-release 1.1 frames and the served-row boundary. Camera and display frames are
+release 1.0 frames and the served-row boundary. Camera and display frames are
 both 20 rows, so display row v finds camera rows v - 15 to v + 1 served. The
 source is scaled by 1.05 about the principal point (a translation of 0.0476 m
 towards the plane), which takes about 50 columns past each edge and puts
@@ -356,12 +356,12 @@ display rows 1 and 19 on the first and last camera row.
      - 506 right (seed 1), none (seed 3), 1,164 left (seed 5)
 
 The yaw and pan of the random runs come from a generator of their own, so
-every other draw of a seed, its reset included, is the same as in release 1.1.
+every other draw of a seed, its reset included, is the same as in release 1.0.
 
 Border pixels
 ~~~~~~~~~~~~~
 
-Two release 1.1 cases drew their border from columns off the side of the
+Two release 1.0 cases drew their border from columns off the side of the
 image. The pose of the configuration-update run that covers row 17 now moves
 the source 1.5 rows down instead of one row up, so rows 16 to 19 leave the
 served rows right of about column 820 (row 19 goes below the image). The
@@ -422,7 +422,7 @@ report of the testbench, and the miss count is the one read over the ring.
 
    * - run
      - time (s)
-     - patched bench on the release 1.1 RTL
+     - patched bench on the release 1.0 RTL
    * - ``+test=workload``
      - 1.2
      - fails, 23 errors and the miss count
@@ -461,7 +461,7 @@ report of the testbench, and the miss count is the one read over the ring.
      - 0.9
      - fails, 1,164 errors
 
-On the release 1.1 RTL every pixel that the patched model takes from an edge
+On the release 1.0 RTL every pixel that the patched model takes from an edge
 column shows the border colour, and the run fails on it. The four runs that
 pass there reach no sample off the side of the image.
 
@@ -472,10 +472,10 @@ two sides swapped (six runs).
 
 A configuration load during a row is still caught. Sign-off's mutant that
 inverts ``!row_active`` in the load condition of ``ring_sync`` fails the
-configuration-update run, as it did in release 1.1. A copy of the patched RTL
+configuration-update run, as it did in release 1.0. A copy of the patched RTL
 without that term fails the same run with 1,230 wrong pixels, from pixel 818
 of row 17 on, which show the new border 0xd0d0d0d0d in place of
-0x0c00c00c0. With the release 1.1 pose the same copy compares every pixel
+0x0c00c00c0. With the release 1.0 pose the same copy compares every pixel
 correctly, because row 17 then has no border pixel after the update, and only
 the count of those pixels fails the run.
 
@@ -486,7 +486,7 @@ and 19 of 20 in control logic. The survivor is the issue-column mutant of
 ``coord_gen`` that is shown above to be equivalent. No drawn mutant falls in
 the clamp itself, which the four hand-made changes cover.
 
-Not checked in release 1.2
+Not checked in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Random seed 3 reaches no sample off the side of the image on a served row,
