@@ -191,6 +191,17 @@ Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
 M9 one of 0.114 um, because the default arrays break the via spacing rules of
 the kit.
 
+The rows stop at the macro channels wherever the macro columns put them,
+which the strap pattern does not follow. A rail end more than half a strap
+pitch (2.7 um) from the nearest M5 strap of its net gets a strap of its own,
+0.4 um inside the row and at least 0.6 um from the regular straps, so the
+grid has 15 more M5 straps. Without them the VSS rails of the north-west
+channel ran 4.6 um past their last via stack, and the macro clock root
+buffer of the north-west half row, which stands at that end, set the
+block's VSS drop at 2.28% (release 1.0). With them trial exp13 gave 1.20% on
+VSS, at a clock buffer of the south-west macro tree 2.6 um from its strap,
+and 0.68% on VDD. Both are estimates, since the macro power is assumed.
+
 The chip feeds the block through bumps on M9. ``flow/bumps.py`` writes the
 feed points for the sign-off configuration from the final DEF: each rail
 has bumps on a 43.2 um square grid (two strap pitches), every bump centred
