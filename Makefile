@@ -32,7 +32,7 @@ early: $(BUILD)/placed.def
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(BUILD)
 
-ci: mutants place equiv-placed early check-floorplan
+ci: mutants place equiv-placed early check-floorplan eco-bench
 
 # the whole sign-off, the hand-off views and the project's own checks on the
 # same layout; SIGNOFF_FLAGS=--record keeps the run's figures in runs/
