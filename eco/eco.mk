@@ -7,9 +7,9 @@ ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(ECO)/design.json"))["files"]))')
 
-.PHONY: eco-src eco-bench
+.PHONY: eco-src eco-bench eco-synth
 
 eco-src: $(ECO_SRC)/patched
 
@@ -29,3 +29,13 @@ $(ECO_SRC)/patched: $(ECO_BUILD)/stamps/src.stamp
 
 eco-bench: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(ECO)_bench
+
+# synthesis of the patched copies by the frozen design's own rule; make
+# decides by the date of synth.v whether the stages after it are redone
+eco-synth: $(ECO_BUILD)/synth.v
+
+# The rule stays out of that sub-make, whose BUILD names the same file.
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/patched FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+endif
