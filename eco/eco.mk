@@ -34,8 +34,22 @@ eco-bench: $(ECO_SRC)/patched
 # decides by the date of synth.v whether the stages after it are redone
 eco-synth: $(ECO_BUILD)/synth.v
 
-# The rule stays out of that sub-make, whose BUILD names the same file.
+# The layout rules stay out of that sub-make, whose BUILD names the same
+# files as these rules.
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/synth.v: $(ECO_SRC)/patched FORCE
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+
+# cones of the changed endpoints, by comparing the two synthesized netlists
+ECO_LIBERTY = $(sort $(wildcard $(TECH_BUILD)/lib/ss/*.lib)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+$(ECO_BUILD)/stamps/cones.stamp: FORCE $(BUILD)/synth.v $(ECO_BUILD)/synth.v $(TECH_BUILD)/prepared
+	@scripts/content_stamp.sh $@ scripts/eco_cones.py $(BUILD)/synth.v $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/cones.txt: $(ECO_BUILD)/stamps/cones.stamp
+	@mkdir -p $(ECO_BUILD)/reports
+	$(PIN) $(PYTHON) scripts/eco_cones.py $(BUILD)/synth.v $(ECO_BUILD)/synth.v $@ $(ECO_LIBERTY) \
+	  > $(ECO_BUILD)/reports/eco_cones.txt || { tail -5 $(ECO_BUILD)/reports/eco_cones.txt; exit 1; }
+	grep -v '^changed' $(ECO_BUILD)/reports/eco_cones.txt
 endif
