@@ -9,7 +9,7 @@ ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(ECO)/design.json"))["files"]))')
 
-.PHONY: eco-src eco-bench eco-synth
+.PHONY: eco-src eco-bench eco-synth eco-layout
 
 eco-src: $(ECO_SRC)/patched
 
@@ -52,4 +52,34 @@ $(ECO_BUILD)/cones.txt: $(ECO_BUILD)/stamps/cones.stamp
 	$(PIN) $(PYTHON) scripts/eco_cones.py $(BUILD)/synth.v $(ECO_BUILD)/synth.v $@ $(ECO_LIBERTY) \
 	  > $(ECO_BUILD)/reports/eco_cones.txt || { tail -5 $(ECO_BUILD)/reports/eco_cones.txt; exit 1; }
 	grep -v '^changed' $(ECO_BUILD)/reports/eco_cones.txt
+
+# the change on the frozen routed layout, with the frozen sign-off parasitics
+ECO_PARASITICS := $(wildcard build/signoff/$(DESIGN)/parasitics/*.spef)
+
+eco-layout: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/stamps/eco.stamp: FORCE $(ECO_BUILD)/cones.txt $(BUILD)/final.odb
+	@scripts/content_stamp.sh $@ flow/$(ECO).tcl eco/$(ECO)/config.tcl $(LAYOUT_COMMON) $(LAYOUT_MODES) \
+	  $(ECO_BUILD)/cones.txt $(BUILD)/final.odb $(ECO_PARASITICS)
+
+$(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/stamps/eco.stamp $(TECH_BUILD)/prepared
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	FLOW_BUILD=$(ECO_BUILD) $(PNR) flow/$(ECO).tcl > $(ECO_BUILD)/logs/$(ECO).log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/$(ECO).log; exit 1; }
+
+$(ECO_BUILD)/eco_placed.odb $(ECO_BUILD)/11_eco.def: $(ECO_BUILD)/11_eco.odb ;
+
+# the frozen design's last stage and GDS merge, on the changed layout
+$(ECO_BUILD)/stamps/final.stamp: FORCE $(ECO_BUILD)/11_eco.odb
+	@scripts/content_stamp.sh $@ flow/final.tcl $(LAYOUT_COMMON) $(LAYOUT_MODES) $(ECO_BUILD)/11_eco.odb
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/final.stamp $(TECH_BUILD)/prepared
+	FLOW_BUILD=$(ECO_BUILD) $(PNR) flow/final.tcl > $(ECO_BUILD)/logs/final.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/final.log; exit 1; }
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final_logic.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py $< $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
 endif
