@@ -333,7 +333,7 @@ foreach filler $fillers {
   $inst setPlacementStatus PLACED
   incr restored
 }
-filler_placement -prefix ${eco_prefix}FILLER_ $filler_cells
+filler_placement -prefix $eco_filler_prefix $filler_cells
 global_connect
 note "fillers: [llength $fillers] removed, $restored put back"
 
@@ -396,9 +396,9 @@ note "changed endpoints: [llength $endpoints]"
 foreach endpoint $endpoints {
   note "  [lindex $endpoint 0]/[lindex $endpoint 1]"
 }
-note "cells added: [llength [lsearch -all -inline -not -glob $added_names ${eco_prefix}FILLER_*]] (and [llength [lsearch -all -inline -glob $added_names ${eco_prefix}FILLER_*]] fillers)"
+note "cells added: [llength [lsearch -all -inline -not -glob $added_names ${eco_filler_prefix}*]] (and [llength [lsearch -all -inline -glob $added_names ${eco_filler_prefix}*]] fillers)"
 foreach name $added_names {
-  if {![string match ${eco_prefix}FILLER_* $name]} {
+  if {![string match ${eco_filler_prefix}* $name]} {
     note "  added [[[$block findInst $name] getMaster] getName] $name"
   }
 }

@@ -5,6 +5,9 @@ set eco_parasitics_dir build/signoff/reproj/parasitics
 set eco_spef_corners {slow SS fast FF}
 set eco_cones $build_dir/cones.txt
 set eco_prefix eco1_
+# new fillers keep the FILLER_ start, under which the barred-cell list allows
+# the one-site filler
+set eco_filler_prefix FILLER_eco1_
 set eco_sequential_masters {SDFH* DFF* ICG* fakeram*}
 set eco_chain_masters {BUF* HB*}
 # The new nets are estimated from the placement, which read the routed change
