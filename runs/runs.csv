@@ -28,3 +28,4 @@ signoff_slack,eco12,trial,68.2,0,7.1,,,78300,
 signoff_slack_clocks_electrical,cl30,trial,70.6,0,11.0,,,78299,
 signoff,fifth_full_pass,3bb2d3a,70.6,0,11.0,0,0,78299,46818
 signoff_release,release_1_0,29f4a9d,70.6,0,11.0,0,0,78299,46818
+signoff_partial,eco1_layout,34da0b6,39.9,0,8.8,0,0,78309,46917
