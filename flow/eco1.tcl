@@ -272,7 +272,6 @@ foreach inst $locked {
 load_parasitics
 worst_through "after the change" max
 worst_through "after the change" min
-write_db $build_dir/eco_placed.odb
 
 # Setup is repaired in the functional mode alone, as in the flow, and hold in
 # both modes to the routed block's margin, since the parasitics are sign-off's.
@@ -303,6 +302,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 worst_through "after repair" min
+
+# the placement round's result, from which the change's stage margin counts
+write_db $build_dir/eco_placed.odb
 
 # fillers back where they fit, the rest of the gaps filled anew
 set taken [dict create]

@@ -1,4 +1,4 @@
-# usage: CHECK_LAYOUT=X.odb CHECK_STAGE=placement|tree|route CHECK_OUTPUT=FILE PNR scripts/check_margins.tcl
+# usage: CHECK_LAYOUT=X.odb CHECK_STAGE=placement|tree|route|eco CHECK_OUTPUT=FILE [CHECK_SPEF=SS.spef] PNR scripts/check_margins.tcl
 # Writes the setup slack of every endpoint in func at the slow corner, in ps,
 # worst first, as the flow sees it at that stage.
 
@@ -9,7 +9,7 @@ if {![file readable $layout] || [file size $layout] == 0} {
   puts "FAIL missing or unreadable input $layout"
   exit 1
 }
-if {$stage ni {placement tree route}} {
+if {$stage ni {placement tree route eco}} {
   puts "FAIL unknown stage $stage"
   exit 1
 }
@@ -31,6 +31,15 @@ if {$stage eq "route"} {
   extract_parasitics -ext_model_file $rules
   write_spef $output.spef
   read_spef $output.spef
+} elseif {$stage eq "eco"} {
+  # An engineering change places its new cells on a routed layout: their
+  # nets are estimated, and every other net keeps the start's extraction.
+  if {![info exists ::env(CHECK_SPEF)] || ![file readable $::env(CHECK_SPEF)]} {
+    puts "FAIL the eco stage needs the start layout's extraction in CHECK_SPEF"
+    exit 1
+  }
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(CHECK_SPEF)
 } else {
   estimate_parasitics -placement
 }

@@ -9,7 +9,11 @@ CHECK_ODB = $(firstword $(wildcard $(BUILD)/final.odb) $(BUILD)/7_placed.odb)
 CLOCK_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"]))')
 
 # stage, margin in ps, database
-MARGIN_STAGES := placement:100:$(BUILD)/7_placed.odb tree:65:$(BUILD)/8_cts.odb route:25:$(BUILD)/final.odb
+MARGIN_STAGES ?= placement:100:$(BUILD)/7_placed.odb tree:65:$(BUILD)/8_cts.odb route:25:$(BUILD)/final.odb
+# the start layout's extraction, for a stage that places cells on a routed layout
+MARGIN_SPEF ?=
+# the floorplan that froze the outline
+OUTLINE_FLOORPLAN ?= $(BUILD)/1_floorplan.def
 
 OWN_CHECKS := check-scan check-slvt check-dont-use check-clock-cells check-outline check-margins check-rc check-xprop
 
@@ -44,7 +48,7 @@ check-clock-cells: $(TECH_BUILD)/prepared
 	@grep -v '^\[' $(CHECK_BUILD)/clock_cells.log | grep -v 'generated-by'
 
 check-outline:
-	$(PYTHON) scripts/check_outline.py $(BUILD)/1_floorplan.def $(CHECK_DEF)
+	$(PYTHON) scripts/check_outline.py $(OUTLINE_FLOORPLAN) $(CHECK_DEF)
 
 # Each stage's slack list is written afresh, so a stale list never stands in
 # for a database that is missing.
@@ -54,7 +58,7 @@ check-margins: $(TECH_BUILD)/prepared
 	  IFS=: read -r stage margin layout <<< "$$entry"; \
 	  rm -f $(CHECK_BUILD)/margins/$$stage.txt; \
 	  echo "slack list of $$stage from $$layout"; \
-	  CHECK_LAYOUT=$$layout CHECK_STAGE=$$stage CHECK_OUTPUT=$(CHECK_BUILD)/margins/$$stage.txt \
+	  CHECK_LAYOUT=$$layout CHECK_STAGE=$$stage CHECK_OUTPUT=$(CHECK_BUILD)/margins/$$stage.txt CHECK_SPEF=$(MARGIN_SPEF) \
 	    $(PNR) scripts/check_margins.tcl > $(CHECK_BUILD)/margins/$$stage.log 2>&1 \
 	    || grep '^FAIL' $(CHECK_BUILD)/margins/$$stage.log || true; \
 	done
