@@ -35,12 +35,21 @@ check-floorplan: $(BUILD)/placed.def
 ci: mutants place equiv-placed early check-floorplan eco-bench
 
 # the whole sign-off, the hand-off views and the project's own checks on the
-# same layout; SIGNOFF_FLAGS=--record keeps the run's figures in runs/
+# frozen layout and then on the column-clamp change, which is made from the
+# frozen layout and its sign-off extraction; SIGNOFF_FLAGS=--record keeps the
+# runs' figures in runs/
 SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(MAKE) eco-layout
+	$(MAKE) check-eco-frozen
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) handoff
-	$(MAKE) own-checks
+	$(MAKE) eco-handoff
+	@failed=""; \
+	$(MAKE) own-checks || failed="$$failed frozen"; \
+	$(MAKE) eco-own-checks || failed="$$failed change"; \
+	if [ -n "$$failed" ]; then echo "own checks failed at:$$failed"; exit 1; fi
 
 # supply bumps on the M9 straps of the routed layout
 power-sources: $(BUILD)/final.def

@@ -83,3 +83,36 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py $< $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
 endif
+
+# the [frozen] table of the change's sign-off, written from its layout stage
+ECO_FROZEN := signoff/$(DESIGN)_$(ECO).frozen.toml
+
+.PHONY: eco-frozen check-eco-frozen eco-handoff eco-own-checks
+
+eco-frozen: $(ECO_BUILD)/11_eco.odb
+	$(PYTHON) scripts/eco_frozen.py $(ECO_BUILD)/reports/eco_change.txt > $(ECO_FROZEN)
+
+# The committed table must be the one that this layout gives.
+check-eco-frozen: $(ECO_BUILD)/11_eco.odb
+	$(PYTHON) scripts/eco_frozen.py $(ECO_BUILD)/reports/eco_change.txt > $(ECO_BUILD)/frozen.toml
+	@cmp -s $(ECO_BUILD)/frozen.toml $(ECO_FROZEN) \
+	  || { echo "FAIL $(ECO_FROZEN) is not the table of this layout: run make eco-frozen and commit it"; \
+	       diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml | head -20; exit 1; }
+	@echo "$(ECO_FROZEN) matches the layout"
+
+# The hand-off views and the project's own checks on the changed layout. The
+# change has no placement or tree stage of its own: its stage margin counts
+# from its placement round, where its new nets are estimated and every other
+# net keeps the frozen extraction. That is the placement estimate whose error
+# the layer RC target bounds at 4% of the period, so the margin is 38 ps.
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(ECO)
+ECO_STAGE_MARGIN := 38
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD)
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	  CHECK_BUILD=build/checks_$(ECO) RTL_FILES="$(ECO_RTL_FILES)" OUTLINE_FLOORPLAN=$(BUILD)/1_floorplan.def \
+	  MARGIN_STAGES=eco:$(ECO_STAGE_MARGIN):$(ECO_BUILD)/eco_placed.odb \
+	  MARGIN_SPEF=build/signoff/$(DESIGN)/parasitics/SS.spef
