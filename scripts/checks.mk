@@ -104,4 +104,7 @@ check-cases: $(TECH_BUILD)/prepared
 	$(call expect_failure,rc,$(PYTHON) scripts/check_rc.py tests/cases/rc $(CLOCK_PERIOD_PS))
 	tclsh tests/cases/handoff_views.tcl $(BUILD)/handoff $(CASE_BUILD)/handoff
 	$(call expect_failure,handoff,HANDOFF_DIR=$(CASE_BUILD)/handoff $(PNR) flow/handoff_check.tcl)
+	$(call expect_failure,eco_frozen,$(PYTHON) scripts/eco_frozen.py tests/cases/eco_change_miscounted.txt)
+	$(call expect_failure,eco_frozen_stale,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco-frozen ECO_FROZEN=tests/cases/eco_frozen_stale.toml)
+	$(call expect_failure,eco_margin_spef,CHECK_LAYOUT=$(BUILD)/final.odb CHECK_STAGE=eco CHECK_OUTPUT=$(CASE_BUILD)/eco_margin.txt $(PNR) scripts/check_margins.tcl)
 	$(call expect_failure,xprop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop CHECK_BUILD=$(CASE_BUILD) XPROP_MODELS="$(XPROP_CASE_MODELS)")
