@@ -193,3 +193,59 @@ design.
      - the floorplan and scan check (chain lengths by clock) and the scan
        shift simulation through all eight chains on the final netlist, fifth
        full pass
+
+Column clamp of release 1.1
+---------------------------
+
+The column clamp (Arithmetic, Column clamp from release 1.1) changes a rule
+of the pixel path after the freeze and is made as an engineering change on
+the routed layout. These faults were shown in the change's plan, each with
+its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Two directed cases took their border pixels from columns off the side
+       of the image: row 17 of the configuration-update run, whose second
+       half shows a configuration loaded during the row by its border
+       colour, and the border run's case left of the image. Under the clamp
+       those pixels repeat the edge column, and a load during the row would
+       pass unseen.
+     - high
+     - Row 17's pose moves the source 1.5 rows down, so its second half
+       falls on rows not served or below the image. The left-of-image case
+       also lies above the image and keeps its border. Every directed run
+       counts the border pixels that it relies on and fails when there are
+       none.
+     - ``+test=config_update`` (1,024 border pixels in row 17; the mutant
+       that loads the configuration during a row is caught),
+       ``+test=border``
+   * - The bench already has twelve runs, the most that sign-off accepts, so
+       a run of its own for the clamp would break the bench check.
+     - medium
+     - The clamp's cases go into the border, identity and random runs, and
+       the change's design description keeps the same twelve runs.
+     - the bench check of the change's sign-off configuration
+   * - The change has no placement or tree stage, so the frozen design's
+       stage margins measure nothing of it, and its own loss was unbounded.
+     - medium
+     - Its stage margin counts from the end of its own placement round,
+       where its new nets are estimated and every other net keeps the frozen
+       extraction: 38 ps, the layer RC target's 4% of the period. The frozen
+       stages are not applicable to it.
+     - ``make eco-own-checks`` (stage ``eco`` of the margin check)
+   * - The patched RTL synthesizes with new sizes, Vt choices and mappings in
+       about 4,500 cones whose function did not change. A comparison by form
+       would copy them all, the multipliers among them, and equivalence of
+       the changed layout would no longer be decidable.
+     - medium
+     - The changed endpoints are found by function: cones of equal form are
+       taken as equal, and the rest are simulated and proved equal by SAT
+       sweeping, or copied. Only 52 endpoints of the range check are copied.
+     - sign-off's equivalence of the changed layout against the patched
+       netlist
