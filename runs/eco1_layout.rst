@@ -136,10 +136,25 @@ The worst hold of the block moved to ``u_range.pair_ok[2]/SI`` (+8.8 ps,
 leaf of the new cones whose net was rerouted, and stays above the 8 ps that
 the routed block keeps for chip-level timing.
 
+A second run on the same layout with ``--only
+rtl,crossings,macros,grid,antenna,drc,lvs,corners,parasitics,sdc,constrained,exceptions``
+took 51 minutes, 41 of them in DRC, and passed all eleven checks that apply
+(antenna is not applicable on ASAP7). The RTL check compares the layout
+with the patched RTL and ended as on the frozen layout::
+
+    note: not a full proof: 923 of 24873 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 2448 s
+            note: the deck ran on 306 of the die's 1530 windows; --seed draws others
+
+The scan shift check (all eight chains) and the clock-cell check pass on the
+changed layout, as do the SLVT share (1.55%) and the barred-cell list.
+
 Not run
 -------
 
 The bench, coverage, mutants, gate-level simulation, power and IR drop need
-the patched testbench, which is not yet written. The project's own checks
-were not run on the changed layout, apart from the SLVT share (pass, 1.55%)
-and the barred-cell list (pass).
+the patched testbench, which is not yet written. DRC covered a fifth of the
+die's windows, drawn by sign-off, which need not include every window that
+holds new cells. The stage margins and the layer RC check were not run on the changed
+layout; ``build/eco1/eco_placed.odb`` is kept for the change's own stage
+margin.
