@@ -29,3 +29,6 @@ signoff_slack_clocks_electrical,cl30,trial,70.6,0,11.0,,,78299,
 signoff,fifth_full_pass,3bb2d3a,70.6,0,11.0,0,0,78299,46818
 signoff_release,release_1_0,29f4a9d,70.6,0,11.0,0,0,78299,46818
 signoff_partial,eco1_layout,34da0b6,39.9,0,8.8,0,0,78309,46917
+signoff_slack_clocks_electrical,rc6,trial,45.8,0,9.3,,,78281,
+signoff_slack_clocks_electrical,rc7,trial,43.7,0,7.6,,,78259,
+signoff,candidate_exp13,trial,69.5,0,10.9,0,0,78370,
