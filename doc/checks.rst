@@ -161,6 +161,18 @@ loss must not exceed the stage margin.
    * - after routing
      - ``final.odb``
      - 25
+   * - placement round of an engineering change
+     - ``eco_placed.odb``
+     - 38
+
+The change's stage (``eco``) is timed as the change times it: its new nets
+by placement estimate, every other net by the frozen layout's sign-off
+extraction (Flow library, Stage margins). ``make eco-own-checks`` runs every
+check on the changed layout, with that stage in place of the frozen three,
+which do not apply to it. Before the change is signed off, ``make
+check-eco-frozen`` writes its ``[frozen]`` table again from the change's
+layout stage (``eco_frozen.py``) and fails if the committed
+``signoff/reproj_eco1.frozen.toml`` differs from it.
 
 Endpoints that the stage does not time are left out of the comparison. The
 check fails if fewer than 900 of the 1,000 are matched, because the flow
@@ -290,6 +302,16 @@ Failure cases
      - a synchronizer model whose set and clear are not connected
        (``xprop/``)
      - ``pose_ready`` and ``comp_pixel_valid`` unknown after reset
+   * - change's frozen table
+     - ``eco_change_miscounted.txt``, a change report that counts two swept
+       cells and lists one
+     - 2 cells removed counted, 1 listed
+   * - frozen table up to date
+     - ``eco_frozen_stale.toml`` in place of the committed table
+     - the table is not that of the layout
+   * - change's stage margin
+     - the ``eco`` stage without the frozen extraction
+     - the stage needs the start layout's extraction
    * - hand-off views
      - the views of ``make handoff`` with ``ring_out`` taken out of the LEF
        and ``ring_clk`` no longer a clock pin of the FF view
