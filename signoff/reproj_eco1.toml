@@ -12,6 +12,27 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# the change's own targets, whose reasons the run record Column clamp ECO gives
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0236
+
 # The [frozen] table lists the start cells that the change swept, so it is
 # written from the change's layout (make eco-frozen).
 
