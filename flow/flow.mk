@@ -27,6 +27,10 @@ $(BUILD)/$(3).odb: $(BUILD)/stamps/$(1).stamp $(TECH_BUILD)/prepared
 $(BUILD)/$(3).def: $(BUILD)/$(3).odb ;
 endef
 
+# The change's folder holds a layout made by its own rules (eco/eco.mk).
+# Its hand-off and checks run this makefile with BUILD set to that folder,
+# where the frozen stages must not rebuild it from scratch.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v $(LAYOUT_SDC),1_floorplan))
 $(eval $(call layout_stage,taps,$(BUILD)/1_floorplan.odb,2_taps))
 $(eval $(call layout_stage,pdn,$(BUILD)/2_taps.odb,3_pdn))
@@ -50,6 +54,7 @@ $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+endif
 
 # the committed layout pictures
 picture: doc/images/placed.png doc/images/routed.png
