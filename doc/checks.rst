@@ -216,48 +216,48 @@ The simulator command stands in ``tools/``.
 Results
 -------
 
-On the layout recorded in Fifth full pass (commit 3bb2d3a) and the output
-of its whole sign-off run, both made by ``make signoff`` in a clean clone:
+On the frozen layout and on the changed layout of Sixth full pass and Column
+clamp ECO, each with the output of its whole sign-off run, all made by
+``make signoff`` in a clean clone:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
-     - figures
+     - frozen layout
+     - changed layout
    * - scan
-     - pass
-     - chains of 1,080 flops on each of the six ``clk`` chains and 672 on
-       each of the two ``ring_clk`` chains, none inverting; 7,824 of 7,832
-       flops on chains, the 8 synchronizer flops off them; every chain
-       shifts without error
+     - pass: 1,080 flops on each of the six ``clk`` chains and 672 on each of
+       the two ``ring_clk`` chains, none inverting; the 8 synchronizer flops
+       off them; every chain shifts without error
+     - pass, the same chains
    * - SLVT
-     - pass
-     - 691 of 46,818 logic cells (1.48%), 0.50% with taps, fill and decap
+     - pass, 1.37% of the logic cells
+     - pass, 1.42%
    * - barred cells
      - pass
-     - 7,824 scan flops, 21 clock gates in ``u_icg``, 8 synchronizer flops,
-       24,078 fill cells of the ``xp`` sizes
+     - pass
    * - clock cells
+     - pass: ``clk`` 392 nets and 6,506 clock pins, ``ring_clk`` 95 nets and
+       1,348 clock pins, all driven by listed cells
      - pass
-     - ``clk`` 453 nets and 6,506 clock pins, ``ring_clk`` 84 nets and 1,348
-       clock pins, all driven by listed cells
    * - outline
-     - pass
-     - die 339.552 x 440.904 um, core aspect 1.300, utilization 52.5% (52.9%
-       with taps)
+     - pass: die 339.552 x 440.904 um, core aspect 1.300, utilization 52.5%
+       (53.0% with taps)
+     - pass, the same
    * - margins
-     - pass
-     - worst loss 92.7 ps (placement), 31.6 ps (tree), 8.1 ps (route);
-       medians 22.8, 5.9 and -7.6 ps
+     - pass: worst loss 97.4 ps (placement), 55.6 ps (tree), 17.2 ps
+       (route); medians 21.4, 5.6 and -7.2 ps
+     - pass: worst loss 23.5 ps in the change's placement round, median
+       -0.3 ps
    * - RC
-     - fail
-     - median capacitance error +9.3% over 4,041 nets (pass); 1 of the worst
-       1,000 endpoints differs by more than 37.7 ps, -42.3 ps at
-       ``u_comp.frame_in``
+     - fail: median capacitance error +9.3% over 4,098 nets (pass); 4 of the
+       worst 1,000 endpoints differ by more than 37.7 ps, +51.2 ps at
+       ``u_gather.top_left[20]``
+     - fail: +9.3% (pass); 4 endpoints, +52.4 ps at the same register
    * - four-state reset
-     - pass
-     - 510 samples, none unknown
+     - pass, 510 samples, none unknown
+     - pass on the patched RTL, 510 samples
 
 Failure cases
 -------------

@@ -6,13 +6,14 @@ of them, one per eye, and each has its own camera stream, pose port, ring and
 compositor port. The block is timed at SS (0.63 V, 100 C) for setup, at FF
 (0.77 V, 0 C) for hold and at TT (0.70 V, 25 C) for power.
 
-Figures in these notes come from the run recorded in Fifth full pass (the
-layout of commit 3bb2d3a, built from the RTL frozen at commit c70a58f) and
-from the hand-off views built on that layout, unless a row names another
-source. Release 1.0 is the layout and sign-off of commit 29f4a9d, recorded in
-the run record Release 1.0. That commit differs from 3bb2d3a only in
-documents, run records and the list of open targets, so the release carries
-the layout of these figures.
+Release 1.1 is the block with the column clamp (Arithmetic, Column clamp
+from release 1.1), made as an engineering change on the routed layout of the
+frozen design. Figures in these notes come from the changed layout and its
+whole sign-off run (run record Column clamp ECO) and from the hand-off views
+built on it, unless a row names another source. The frozen layout that the
+change starts from is recorded in Sixth full pass. The RTL of the frozen
+design is that of commit c70a58f, and the change's RTL is that commit with
+the patch ``eco/eco1/rtl.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +22,11 @@ the layout of these figures.
      - commit
    * - frozen RTL
      - c70a58f
-   * - layout of the figures below
-     - 3bb2d3a (Fifth full pass)
-   * - release 1.0
+   * - frozen layout and changed layout of the figures below
+     - 03f2c76 for the frozen layout, 5c8f030 for the change (Sixth full pass, Column clamp ECO)
+   * - release 1.1
+     - b7c2493 (Release 1.1)
+   * - release 1.0, the frozen design alone
      - 29f4a9d (Release 1.0)
 
 Pins
@@ -114,44 +117,44 @@ uncertainty assumed inside the block is 28 ps for setup and 8 ps for hold.
    * - ``clk``
      - 6,484
      - SS
-     - 295.2
-     - 285.3 to 310.1
+     - 308.3
+     - 294.9 to 334.6
    * - ``clk``
      - 6,484
      - TT
-     - 226.4
-     - 218.6 to 240.5
+     - 237.4
+     - 228.5 to 258.9
    * - ``clk``
      - 6,484
      - FF
-     - 188.6
-     - 180.5 to 202.4
+     - 197.8
+     - 189.7 to 216.5
    * - ``ring_clk``
      - 1,348
      - SS
-     - 231.5
-     - 227.8 to 234.1
+     - 234.2
+     - 231.4 to 239.0
    * - ``ring_clk``
      - 1,348
      - TT
-     - 176.4
-     - 172.7 to 179.1
+     - 180.9
+     - 177.9 to 184.8
    * - ``ring_clk``
      - 1,348
      - FF
-     - 145.1
-     - 141.5 to 148.2
+     - 150.1
+     - 146.0 to 154.1
 
 The 22 macro clock pins and the 21 clock gates of ``clk`` are clocked ahead
 of the registers and are not in the table. Each group of macros is meant to
 be clocked 50 ps ahead of the mean arrival of the registers that feed it,
-which covers the macros' 50 ps hold. At the clock tree stage of Fifth full
-pass the macro clock pins were reached 216 to 273 ps after the clock pin at
-SS. The staging pair led its registers by 52 ps and the south row by 39 to
-66 ps, but the north row only by 3 to 18 ps, because its long feed from the
-``clk`` pin leaves no tap on the register tree early enough (Clock trees,
-Macro clocks). Delay cells on the inputs of the north macros give them their
-hold instead. These are estimates on the typical-only macro views and on
+which covers the macros' 50 ps hold. At the clock tree stage of Sixth full
+pass the macro clock pins were reached 249 to 269 ps after the clock pin at
+SS. The staging pair led its registers by 51 ps, the south row by 43 to
+52 ps and the north row by 38 to 52 ps (Clock trees, Macro clocks). On the
+layout of Fifth full pass the north row had led by only 3 to 18 ps, so the
+lead moves with the register tree from one layout to the next. These are
+estimates on the typical-only macro views and on
 estimated wires. The macro clock arrival was not measured on the routed
 layout, nor at FF or TT, because the sign-off output holds no arrival at the
 macro clock pins.
@@ -169,8 +172,8 @@ clock. The constraints take it from the sign-off command's procedure
 ``at_mean_arrival``, which names the register whose arrival lies nearest that
 mean as the reference (``-reference_pin``). Sign-off also holds every port
 register within 5% of the period of the mean (47.2 ps for ``clk`` in
-``func``). In Fifth full pass the farthest one was
-10.7 ps away in ``func`` and 14.3 ps in ``shift``, where the registers of the
+``func``). On the layout of release 1.1 the farthest one was
+13.2 ps away in ``func`` and 23.5 ps in ``shift``, where the registers of the
 scan ports count as well.
 
 .. list-table::
@@ -317,7 +320,7 @@ to one clock and has no lockup latch.
      - 672
 
 The chains of each clock are stitched by location to within 10% of each
-other. The lengths above are those of the layout of Fifth full pass, whose
+other. The lengths above are those of the layout of Sixth full pass, whose
 6,480 ``clk`` and 1,344 ``ring_clk`` scan flops came out in equal chains,
 and each chain shifted through without error (Project checks, Scan shift). In
 ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 5 ns.
@@ -372,9 +375,9 @@ assumes, so the drop is higher than those figures would make it.
    * - power at TT, ``func``, workload run
      - 100.3 mW
    * - static IR drop on ``VDD``, fed at the bumps
-     - 1.15% (8.02 mV)
+     - 0.68% (4.76 mV)
    * - static IR drop on ``VSS``, fed at the bumps
-     - 2.28% (16.0 mV)
+     - 1.20% (8.41 mV)
 
 The drop inside the block is taken from ideal supplies at the bump points.
 The chip's own drop up to those points adds to it, so the chip must hold the
@@ -437,11 +440,13 @@ The commit and the layout (the SHA-256 of ``final.def``, which sign-off also
 records) stand on the second line of the LEF, both netlists and both SDC
 files, in the ``comment`` of each Liberty library and at the head of the
 manifest. SPEF and GDS carry no such line, so the manifest is their record. A
-commit with uncommitted changes is marked ``-dirty``. The views of Fifth
-full pass record ``1a7c44759e6e-dirty`` and the layout SHA-256
-``c4ea9007…``. They were made in a clone of commit 1a7c447, which differs
-from 3bb2d3a only in run records, after the sign-off run had written its
-figures into ``runs/signoff.csv``.
+commit with uncommitted changes is marked ``-dirty``. The views of release
+1.1 are those of the changed layout under ``build/eco1/handoff`` (``make
+eco-handoff``). They record ``5c8f030ccd71-dirty`` and the layout SHA-256
+``12db0438…``, made in the clone of Sixth full pass after the sign-off runs
+had written their figures into ``runs/signoff.csv``. The frozen layout's
+views under ``build/reproj/handoff`` record the layout SHA-256
+``aef5c47f…``.
 
 Timing views
 ~~~~~~~~~~~~
@@ -483,10 +488,10 @@ does not have. The written file holds their result. Every port delay refers
 to the clock pin of the register that they chose in that session
 (``-reference_pin``), and clocks are propagated. It serves flat timing with
 ``reproj.v`` and the SPEF. Sign-off chooses the reference afresh at each
-corner. On Fifth full pass the written files name
-``u_setup.h12[1]$_DFF_P_`` and ``u_ring.frame[143]$_DFF_P_``, whose
-latencies are within 0.9 ps of those of sign-off's references at SS and FF,
-so a flat run can differ from sign-off by that much. The file keeps the
+corner. On the layout of release 1.1 the written files name
+``u_setup.pose_buffer[32]$_DFF_P_`` and ``u_ring_sync.snapshot[107]$_DFF_P_``,
+whose latencies are within 0.6 ps of those of sign-off's references at SS
+and FF, so a flat run can differ from sign-off by that much. The file keeps the
 driving cells and loads of the specification.
 
 Comparison with sign-off
@@ -511,11 +516,12 @@ the latency accounts for 15 ps of it at SS and 9 ps at FF. The remainder,
 ``comp_pixel`` output setup at SS. The view must be judged against the
 flat block, which shares its reference.
 
-The views were made by ``make signoff`` in Fifth full pass, and
-``make handoff-compare`` was then run on the same build folder (``final.def``
-SHA-256 ``c4ea9007…``) against the sign-off output of that run. Slack and
-arrival are in ps, and the worst port of each group is shown. The sign-off
-column gives the worst clocked path of each group. The ``rst_n`` path to
+The comparison below was run on the views of Fifth full pass (``final.def``
+SHA-256 ``c4ea9007…``) against the sign-off output of that run. It was not
+run again on the layout of release 1.1, so its figures describe the method
+and the size of the difference, not the present views. Slack and arrival
+are in ps, and the worst port of each group is shown. The sign-off column
+gives the worst clocked path of each group. The ``rst_n`` path to
 ``pose_ready`` (235.6 ps at SS) is a reset bound, not a port budget, and is
 left out.
 

@@ -163,4 +163,90 @@ The change's own targets are goals of ``signoff/reproj_eco1.toml``:
        registers' clocks
      - 23.5 ps
 
-SIGNOFF_PLACEHOLDER
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build
+folder built the frozen layout, signed it off, made the change and signed it
+off (run record Sixth full pass). The two whole runs ended::
+
+    SIGNOFF PASS reproj: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS reproj_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The change's run holds the frozen placement, outline, pins and clock tree
+to the frozen layout (``frozen``, with the 159 swept gates as exceptions),
+proves the changed layout equal to the patched netlist (``equiv``) and the
+patched RTL (``rtl``, with 929 of 24,873 points left to random cycles), runs
+the patched bench on the RTL and both netlists (``bench``, ``gatesim``),
+and meets its goals::
+
+    PASS  frozen       6 of 6 items passed, 213 s
+    PASS  goals        8 of 8 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen layout
+     - release 1.1
+   * - setup WNS, func SS (ps)
+     - +69.5
+     - +37.9
+   * - hold WNS, FF (ps)
+     - +10.9
+     - +11.0
+   * - mean ``clk`` arrival SS, clock skew, port skew (ps)
+     - 308.4, 39.8, 23.6
+     - 308.3, 39.8, 23.5
+   * - IR drop, worst rail, power (estimates)
+     - 1.20%, 100.3 mW
+     - 1.20%, 100.3 mW
+   * - cells synthesized, placed
+     - 39,806, 47,144
+     - 39,484, 47,296
+   * - coverage, mutants
+     - 100% and 99%, 100% and 95%
+     - 100% and 99%, 100% and 95%
+   * - DRC violations beyond the stock markers
+     - 0
+     - 0
+
+The change's mutants are drawn from the patched RTL. The one survivor among
+the control mutants is the column-reset mutant of ``coord_gen``, as on the
+frozen design (Verification).
+
+The change's hand-off views and own checks (``make eco-handoff``, ``make
+eco-own-checks``) were made on the same layout, built again in the same clone
+after the fault that Sixth full pass describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - hand-off views
+     - pass, 10 files, 140 ports, 3 timing views
+   * - scan shift through all eight chains
+     - pass
+   * - SLVT share
+     - pass, 1.42%
+   * - barred cells, clock cells, outline
+     - pass
+   * - stage margin of the change
+     - pass, worst loss 23.5 ps against 38 ps
+   * - layer RC against extraction
+     - fail, 4 of 1,000 endpoints over 37.7 ps (+52.4 ps at
+       ``u_gather.top_left[20]``), median capacitance +9.3% (met)
+   * - four-state reset on the patched RTL
+     - pass
+
+Not checked
+-----------
+
+The layer RC target is missed on the changed layout as on the frozen one
+(4 of the worst 1,000 endpoints over 37.7 ps), and stays in
+``signoff/pending``. The copied cones are not merged with the logic that
+they repeat, so the change's paths are the block's slowest. The change
+report's figures for the whole block after the change repeat those through
+the change, because the stage times only the changed paths there; the
+block's figures above are sign-off's.

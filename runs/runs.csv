@@ -32,3 +32,5 @@ signoff_partial,eco1_layout,34da0b6,39.9,0,8.8,0,0,78309,46917
 signoff_slack_clocks_electrical,rc6,trial,45.8,0,9.3,,,78281,
 signoff_slack_clocks_electrical,rc7,trial,43.7,0,7.6,,,78259,
 signoff,candidate_exp13,trial,69.5,0,10.9,0,0,78370,
+signoff,sixth_full_pass,03f2c76,69.5,0,10.9,0,0,78370,47144
+signoff_eco,column_clamp_eco,5c8f030,37.9,0,11.0,0,0,78384,47296
