@@ -51,7 +51,8 @@ them.
 
 The figures are the tree builder's at the clock tree stage of the run
 recorded in Fifth full pass. Sign-off puts the mean ``clk`` arrival at
-295.2 ps at SS on that layout, against the 300 ps planned. It is made of
+295.2 ps at SS on that layout, and at 308.4 ps on that of Sixth full pass,
+against the 300 ps planned. It is made of
 about 25 ps of port input path (the BUFx4 driving cell of the constraints
 and the wire to the root), about 95 ps through the root BUFx24 and the
 trunk to the second level, and about 30 to 40 ps for each level below,
@@ -98,38 +99,40 @@ brings it nearer the target.
      - feeder and delay buffers
      - lead over the feeding registers at SS (ps)
    * - staging pair
-     - 105
-     - ``clknet_1_0_0_clk``
-     - 2 and 0
-     - 52
+     - 106
+     - ``clknet_leaf_0_clk``
+     - 1 and 0
+     - 51
    * - north, west half
      - 138
-     - the ``clk`` port
-     - 5 and 0
-     - 3 to 12
+     - ``clknet_0_clk``
+     - 3 and 0
+     - 38 to 47
    * - north, east half
      - 118
      - the ``clk`` port
      - 5 and 0
-     - 13 to 18
+     - 45 to 52
    * - south, west half
      - 106
-     - ``clknet_0_clk``
-     - 2 and 1
-     - 57 to 66
+     - ``clknet_1_0__f_clk``
+     - 2 and 0
+     - 43 to 52
    * - south, east half
      - 105
      - ``clknet_0_clk``
-     - 2 and 2
-     - 39 to 44
+     - 2 and 3
+     - 47 to 52
 
-These are estimates at the clock tree stage of the layout recorded in Fifth
-full pass, and rest on the typical-only macro views. The north half rows
-miss the 50 ps lead. Their feed from the ``clk`` port to the root amid the
-macros takes about 250 ps, because each feeder stage is bound by its wire,
-and the register tree of about 290 ps leaves no tap early enough. Their
-hold is met by the repairs instead, with delay cells on the macro inputs.
-A whole row from one root took 140 to 175 ps on its own, slower still. The
+These are estimates at the clock tree stage of the layout recorded in Sixth
+full pass, and rest on the typical-only macro views. On the layout of Fifth
+full pass the north half rows led their registers by only 3 to 18 ps: their
+feed from the ``clk`` port to the root amid the macros takes about 250 ps,
+because each feeder stage is bound by its wire, and that register tree left
+no tap early enough. On Sixth full pass the north-west group found a tap on
+the trunk and every group comes within 12 ps of the 50 ps lead, but nothing
+in the flow secures that, and hold repair pads the macro inputs wherever the
+lead falls short. A whole row from one root took 140 to 175 ps on its own, slower still. The
 taps are looked for only ahead of the clock gates, because a macro behind a
 gate would be clocked only while its unit is enabled.
 
