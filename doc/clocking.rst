@@ -130,7 +130,7 @@ full pass the north half rows led their registers by only 3 to 18 ps: their
 feed from the ``clk`` port to the root amid the macros takes about 250 ps,
 because each feeder stage is bound by its wire, and that register tree left
 no tap early enough. On Sixth full pass the north-west group found a tap on
-the trunk and every group comes within 12 ps of the 50 ps lead, but nothing
+the trunk and every group comes within 13 ps of the 50 ps lead, but nothing
 in the flow secures that, and hold repair pads the macro inputs wherever the
 lead falls short. A whole row from one root took 140 to 175 ps on its own, slower still. The
 taps are looked for only ahead of the clock gates, because a macro behind a
