@@ -119,7 +119,9 @@ The candidate build
 -------------------
 
 The flow kept for the block takes the changes of rc7 that serve the other
-targets and leaves out the refit, which cost the placement margin. Every
+targets and leaves out the refit, which cost the placement margin. Its
+layout is that of Sixth full pass, which ``make signoff`` rebuilt with the
+same ``final.def``. Every
 port buffer is held (``set_dont_touch``) once the drive step has sized it,
 so sign-off's check of port buffers holds on every placement. The build
 (exp13) also has the rail-end straps of the power grid (Floorplan, Power
