@@ -198,7 +198,7 @@ pitch (2.7 um) from the nearest M5 strap of its net gets a strap of its own,
 grid has 15 more M5 straps. Without them the VSS rails of the north-west
 channel ran 4.6 um past their last via stack, and the macro clock root
 buffer of the north-west half row, which stands at that end, set the
-block's VSS drop at 2.28% (release 1.0). With them trial exp13 gave 1.20% on
+block's VSS drop at 2.28% (release 1.0). With them Sixth full pass gave 1.20% on
 VSS, at a clock buffer of the south-west macro tree 2.6 um from its strap,
 and 0.68% on VDD. Both are estimates, since the macro power is assumed.
 
