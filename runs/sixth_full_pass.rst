@@ -127,7 +127,9 @@ The frozen stages are now left out for the change's folder
 (``flow/flow.mk``). In the same clone the change's layout was built again
 by ``make eco-layout``, its ``final.def`` had the SHA-256 that the change's
 sign-off run had recorded (``12db0438…``), and its views and own checks were
-made again on it.
+made again on it. ``make check-cases`` was then run on the same build, and
+every check failed its bad input as it must, the three checks of the change
+among them.
 
 Not checked
 -----------
