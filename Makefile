@@ -14,6 +14,7 @@ all: place
 
 include tools/tools.mk
 include eco/eco.mk
+include eco/eco2.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/tech/layer_rc.mk
@@ -32,23 +33,30 @@ early: $(BUILD)/placed.def
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(BUILD)
 
-ci: mutants place equiv-placed early check-floorplan eco-bench
+ci: mutants place equiv-placed early check-floorplan eco-bench eco2-bench
 
 # the whole sign-off, the hand-off views and the project's own checks on the
-# frozen layout and then on the column-clamp change, which is made from the
-# frozen layout and its sign-off extraction; SIGNOFF_FLAGS=--record keeps the
-# runs' figures in runs/
+# frozen layout, then on the column-clamp change (release 1.1), which is made
+# from the frozen layout and its sign-off extraction, and then on the macro
+# clock gates (release 1.2), made from the layout of release 1.1 and its
+# sign-off extraction; SIGNOFF_FLAGS=--record keeps the runs' figures in runs/
 SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) eco-layout
 	$(MAKE) check-eco-frozen
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) eco2-layout
+	$(MAKE) check-eco2-frozen
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT)
 	$(MAKE) handoff
 	$(MAKE) eco-handoff
+	$(MAKE) eco2-handoff
 	@failed=""; \
 	$(MAKE) own-checks || failed="$$failed frozen"; \
-	$(MAKE) eco-own-checks || failed="$$failed change"; \
+	$(MAKE) eco-own-checks || failed="$$failed release-1.1"; \
+	$(MAKE) eco2-own-checks || failed="$$failed release-1.2"; \
+	$(MAKE) eco2-macro-clocks || failed="$$failed release-1.2-macro-clocks"; \
 	if [ -n "$$failed" ]; then echo "own checks failed at:$$failed"; exit 1; fi
 
 # supply bumps on the M9 straps of the routed layout
