@@ -1,0 +1,24 @@
+# engineering change 2, made on the routed layout of the column-clamp change
+set eco_start_dir build/eco1
+set eco_parasitics_dir build/signoff/reproj_eco1/parasitics
+set eco_spef_corners {slow SS fast FF}
+set eco_gates $build_dir/gates.txt
+set eco_prefix eco2_
+set eco_filler_prefix FILLER_eco2_
+
+# Each gate stands beside its macro's clock pin, off the macro's halo, and
+# takes the place of the leaf buffer that drove the pin.
+set eco_gate_offset 1.5
+
+# Every macro keeps the clock arrival of release 1.1 within this much, by the
+# placement estimate. The group trees are trimmed by removing delay buffers
+# and sizing the root and feeder buffers up, in the order that brings the
+# group's mean nearest.
+set eco_arrival_tolerance 3
+set eco_tree_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco_tree_steps 12
+
+# Setup is repaired only where it falls under the margin of the first
+# change, and SLVT is free to it as there.
+set eco_setup_margin 60
+set eco_repair_slvt 1

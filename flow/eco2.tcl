@@ -1,0 +1,500 @@
+source flow/config.tcl
+source eco/eco2/config.tcl
+read_db $eco_start_dir/final.odb
+source $tech_dir/liberty.tcl
+source $tech_dir/settings.tcl
+source $tech_dir/layers.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+foreach setting $repair_settings {
+  eval $setting
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set started [clock seconds]
+
+# Nets that the change creates are estimated from the placement, and every
+# other net keeps the extraction of the start layout's sign-off run.
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach {corner name} $::eco_spef_corners {
+    read_spef -corner $corner $::eco_parasitics_dir/$name.spef
+  }
+}
+
+proc arrival {pin {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp "\\($::core_clock \\^\\) r\\s+(-?\\d\[\\d.\]*):(-?\\d\[\\d.\]*)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  error "no arrival of $::core_clock at $pin"
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the gates of the synthesized netlist and the macros that they clock
+set gates {}
+set channel [open $eco_gates]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] kind gate master macro
+  if {$kind ne "gate"} {
+    error "unparsed line in $eco_gates: $line"
+  }
+  lappend gates [list [string map {[ \\[ ] \\]} $gate] $master [string map {[ \\[ ] \\]} $macro]]
+}
+close $channel
+if {[llength $gates] == 0} {
+  error "no gate in $eco_gates"
+}
+
+set report_file $build_dir/reports/eco_change.txt
+file mkdir $build_dir/reports
+set report [open $report_file w]
+proc note {text} {
+  puts $text
+  puts $::report $text
+}
+
+# worst slack at the gates' enables and on the macro read paths
+proc gate_pins {} {
+  set pins {}
+  foreach gate $::gates {
+    set inst [[ord::get_db_block] findInst [lindex $gate 0]]
+    if {$inst ne "NULL"} {
+      lappend pins [get_pins [lindex $gate 0]/ENA]
+    }
+  }
+  return $pins
+}
+proc macro_cells {} {
+  return [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+}
+proc worst_slack {side args} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc worst_paths {label} {
+  foreach side {max min} name {setup hold} {
+    set at_gates [expr {[llength [gate_pins]] ? [worst_slack $side -to [gate_pins]] : "-"}]
+    note [format "%-22s %-5s gate enables %7s ps, macro read paths %7.1f ps, macro inputs %7.1f ps, block %7.1f ps" \
+      $label $name $at_gates [worst_slack $side -from [macro_cells]] [worst_slack $side -to [macro_cells]] \
+      [worst_slack $side]]
+  }
+}
+load_parasitics
+worst_paths "release 1.1 layout"
+
+# the macros' clock arrivals before the change, by the placement estimate,
+# which the trimmed trees are judged by
+estimate_parasitics -placement
+set macro_arrival [dict create]
+foreach gate $gates {
+  set macro [lindex $gate 2]
+  dict set macro_arrival $macro [arrival $macro/$macro_clock_pin]
+}
+
+# placement of every cell before the change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Fillers are taken out for the new cells and put back where they still fit,
+# under their own names, so that the rows keep their start cells.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[matches [[$inst getMaster] getName] $filler_cells]} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# test enable nets, from the clock gates that stand already
+set test_enables {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm SE]
+    lassign [$iterm getAvgXY] found x y
+    lappend test_enables [list [$iterm getNet] $x $y]
+  }
+}
+
+# Each gate takes the place of the leaf buffer that drove its macro's clock
+# pin, and stands beside the pin.
+set added {}
+set is_added [dict create]
+set lost_pins [dict create]
+set groups [dict create]
+foreach gate $gates {
+  lassign $gate gate_name master_name macro_name
+  set macro [$block findInst $macro_name]
+  if {$macro eq "NULL"} {
+    error "no macro $macro_name in the layout"
+  }
+  set clock_pin [$macro findITerm $macro_clock_pin]
+  set leaf_net [$clock_pin getNet]
+  set leaf [driver_of $leaf_net]
+  if {$leaf eq "" || [llength [$leaf_net getITerms]] != 2 || ![matches [[$leaf getMaster] getName] {BUF*}]} {
+    error "the clock pin of $macro_name is not driven by a leaf buffer of its own"
+  }
+  set group_net [[$leaf findITerm A] getNet]
+  set root [driver_of $group_net]
+  dict lappend groups [$root getName] $macro_name
+  dict set lost_pins [$group_net getName] 1
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $leaf_net
+
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $gate_name]
+  lappend added $inst
+  dict set is_added $gate_name 1
+  set gated [odb::dbNet_create $block "[string range $gate_name 0 end-6].gated_clk"]
+  $gated setSigType CLOCK
+  [$inst findITerm GCLK] connect $gated
+  $clock_pin connect $gated
+  [$inst findITerm CLK] connect $group_net
+  [$inst findITerm ENA] connect [[$macro findITerm ce_in] getNet]
+
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  set offset [expr {round($eco_gate_offset * 1000)}]
+  set width [[$inst getMaster] getWidth]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set x [expr {[$box xMax] + $offset}]
+  } else {
+    set x [expr {[$box xMin] - $offset - $width}]
+  }
+  $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+
+  set nearest ""
+  set distance 1e12
+  foreach entry $test_enables {
+    lassign $entry net enable_x enable_y
+    set gap [expr {abs($enable_x - $pin_x) + abs($enable_y - $pin_y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest $net
+    }
+  }
+  [$inst findITerm SE] connect $nearest
+  dict set lost_pins [$nearest getName] 1
+}
+global_connect
+
+# only the new cells move
+proc legalize_new {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::is_added [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_new
+
+# Each group tree is trimmed until its macros' mean arrival comes back to
+# that of release 1.1: a delay buffer ahead of the root is removed, or the
+# root or a feeder is sized up, whichever brings the mean nearest.
+proc group_shift {members} {
+  estimate_parasitics -placement
+  return [mean [lmap macro $members {expr {[arrival $macro/$::macro_clock_pin] - [dict get $::macro_arrival $macro]}}]]
+}
+
+proc upsized {inst} {
+  set sizes $::eco_tree_sizes
+  set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return ""
+  }
+  return [lindex $sizes [expr {$index + 1}]]
+}
+
+proc feed_chain {root} {
+  set chain {}
+  set inst $root
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match macro_clock_* [$driver getName]]} break
+    lappend chain $driver
+    set inst $driver
+  }
+  return $chain
+}
+
+set resized_tree {}
+set removed_tree {}
+dict for {root_name members} $groups {
+  set root [$block findInst $root_name]
+  set shift [group_shift $members]
+  note [format "group %s: %d macros %.1f ps later than in release 1.1 with the gates in" $root_name [llength $members] $shift]
+  for {set step 0} {$step < $eco_tree_steps && $shift > $eco_arrival_tolerance} {incr step} {
+    set best ""
+    set best_shift $shift
+    set chain [feed_chain $root]
+
+    # a delay buffer next to the root
+    set first [lindex $chain 0]
+    if {$first ne "" && [string match *_delay* [$first getName]]} {
+      set input [[$first findITerm A] getNet]
+      set output [[$first findITerm Y] getNet]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $input
+      [$first findITerm A] disconnect
+      set trial [group_shift $members]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $output
+      [$first findITerm A] connect $input
+      if {abs($trial) < abs($best_shift)} {
+        set best [list remove $first]
+        set best_shift $trial
+      }
+    }
+
+    # the root or a feeder one size up
+    foreach inst [concat [list $root] $chain] {
+      set size [upsized $inst]
+      if {$size eq ""} continue
+      set master [$inst getMaster]
+      $inst swapMaster [$db findMaster $size]
+      set trial [group_shift $members]
+      $inst swapMaster $master
+      if {abs($trial) < abs($best_shift)} {
+        set best [list resize $inst $size]
+        set best_shift $trial
+      }
+    }
+
+    if {$best eq "" || $shift - abs($best_shift) < 0.5} break
+    if {[lindex $best 0] eq "remove"} {
+      set delay [lindex $best 1]
+      set input [[$delay findITerm A] getNet]
+      set output [[$delay findITerm Y] getNet]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $input
+      lappend removed_tree [$delay getName]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      dict set lost_pins [$input getName] 1
+      note [format "  removed %s: %.1f ps" [lindex $removed_tree end] $best_shift]
+    } else {
+      lassign $best kind inst size
+      $inst swapMaster [$db findMaster $size]
+      lappend resized_tree [$inst getName]
+      note [format "  %s to %s: %.1f ps" [$inst getName] $size $best_shift]
+    }
+    set shift [group_shift $members]
+  }
+  foreach macro $members {
+    note [format "  %s: %+.1f ps against release 1.1" $macro \
+      [expr {[arrival $macro/$macro_clock_pin] - [dict get $macro_arrival $macro]}]]
+  }
+}
+
+# resized tree buffers are legalized with the new cells
+foreach name $resized_tree {
+  dict set is_added $name 1
+}
+legalize_new
+foreach name $resized_tree {
+  dict unset is_added $name
+}
+load_parasitics
+worst_paths "gates in"
+
+# Setup is repaired in the functional mode alone, as in the flow, and hold in
+# both modes to the routed block's margin, since the parasitics are sign-off's.
+if {!$eco_repair_slvt} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+source flow/shift_mode.tcl
+load_parasitics
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set start [dict get $before $name]
+  if {[lindex $start 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $added {
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+worst_paths "after repair"
+
+# the placement round's result, from which the change's stage margin counts
+write_db $build_dir/eco_placed.odb
+
+# fillers back where they fit, the rest of the gaps filled anew
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [$db findMaster $master_name]
+  set right [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+filler_placement -prefix $eco_filler_prefix $filler_cells
+global_connect
+note "fillers: [llength $fillers] removed, $restored put back"
+
+# what changed against the start
+set added_names {}
+set removed_names {}
+set resized_names {}
+set moved_names {}
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set now $name 1
+  if {![dict exists $before $name]} {
+    lappend added_names $name
+    continue
+  }
+  lassign [dict get $before $name] master x y orient
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized_names $name
+  } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend moved_names $name
+  }
+}
+foreach name [dict keys $before] {
+  if {![dict exists $now $name]} {
+    lappend removed_names $name
+  }
+}
+
+# new wires for every net of a new, resized or moved cell and for the nets
+# that lost or gained pins
+set touched [dict create]
+foreach name [concat $added_names $resized_names $moved_names] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [dict keys $lost_pins] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -verbose
+check_placement
+
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# the gates and the cells of the change
+note "macro clock gates: [llength $gates]"
+foreach gate $gates {
+  note "  [lindex $gate 0] clocks [lindex $gate 2]"
+}
+note "cells added: [llength [lsearch -all -inline -not -glob $added_names ${eco_filler_prefix}*]] (and [llength [lsearch -all -inline -glob $added_names ${eco_filler_prefix}*]] fillers)"
+foreach name $added_names {
+  if {![string match ${eco_filler_prefix}* $name]} {
+    note "  added [[[$block findInst $name] getMaster] getName] $name"
+  }
+}
+set removed_logic {}
+foreach name $removed_names {
+  if {![matches [lindex [dict get $before $name] 0] $filler_cells]} {
+    lappend removed_logic $name
+  }
+}
+note "cells removed: [llength $removed_logic] (and [expr {[llength $removed_names] - [llength $removed_logic]}] fillers)"
+foreach name $removed_logic {
+  note "  removed [lindex [dict get $before $name] 0] $name"
+}
+note "cells resized: [llength $resized_names]"
+foreach name $resized_names {
+  set kind [expr {[lsearch -exact $resized_tree $name] >= 0 ? "tree" : "repair"}]
+  note "  resized $name [lindex [dict get $before $name] 0] -> [[[$block findInst $name] getMaster] getName] $kind"
+}
+note "cells moved: [llength $moved_names]"
+foreach name $moved_names {
+  note "  moved $name"
+}
+note "nets rerouted: [dict size $touched]"
+
+write_db $build_dir/11_eco.odb
+write_def $build_dir/11_eco.def
+
+# timing on the routed change
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_route.spef
+read_spef $build_dir/eco_route.spef
+worst_paths "routed"
+note "run time: [expr {[clock seconds] - $started}] s"
+close $report
