@@ -222,29 +222,34 @@ proc legalize_new {} {
 }
 legalize_new
 
-# Each group tree is trimmed until its macros' mean arrival comes back to
-# that of release 1.1: a delay buffer ahead of the root is removed, or the
-# root or a feeder is sized up, whichever brings the mean nearest.
-proc group_shift {members} {
+# Each group tree is trimmed until every macro of the group comes back near
+# its release 1.1 arrival: the root or a delay buffer ahead of it is
+# removed, or a buffer of the group tree is sized one step, whichever leaves
+# the largest difference in the group smallest.
+proc group_shifts {members} {
   estimate_parasitics -placement
-  return [mean [lmap macro $members {expr {[arrival $macro/$::macro_clock_pin] - [dict get $::macro_arrival $macro]}}]]
+  return [lmap macro $members {expr {[arrival $macro/$::macro_clock_pin] - [dict get $::macro_arrival $macro]}}]
+}
+proc worst_shift {shifts} {
+  return [tcl::mathfunc::max {*}[lmap shift $shifts {expr {abs($shift)}}]]
 }
 
-proc upsized {inst} {
+proc resized {inst step} {
   set sizes $::eco_tree_sizes
   set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-  if {$index < 0 || $index == [llength $sizes] - 1} {
+  set next [expr {$index + $step}]
+  if {$index < 0 || $next < 0 || $next >= [llength $sizes]} {
     return ""
   }
-  return [lindex $sizes [expr {$index + 1}]]
+  return [lindex $sizes $next]
 }
 
+# buffers of the group tree from the root up to its tap
 proc feed_chain {root} {
-  set chain {}
+  set chain [list $root]
   set inst $root
   while 1 {
-    set net [[$inst findITerm A] getNet]
-    set driver [driver_of $net]
+    set driver [driver_of [[$inst findITerm A] getNet]]
     if {$driver eq "" || ![string match macro_clock_* [$driver getName]]} break
     lappend chain $driver
     set inst $driver
@@ -252,74 +257,152 @@ proc feed_chain {root} {
   return $chain
 }
 
+# a buffer of the chain is bypassed: its loads move to its input net
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return [list $input $output $loads]
+}
+proc restore {bypassed} {
+  lassign $bypassed input output loads
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# A gate whose macro comes out of step with the rest of its group is tried
+# at points toward the group root, since the rows beside some pins are full
+# and a long wire from the root to the gate costs more than one from the
+# gate to the pin.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set gate_of [dict create]
+foreach gate $gates {
+  dict set gate_of [lindex $gate 2] [lindex $gate 0]
+}
+dict for {root_name members} $groups {
+  if {[llength $members] < 3} continue
+  set shifts [group_shifts $members]
+  set middle [median $shifts]
+  lassign [[$block findInst $root_name] getLocation] root_x root_y
+  foreach macro $members shift $shifts {
+    if {abs($shift - $middle) <= $eco_arrival_tolerance} continue
+    set inst [$block findInst [dict get $gate_of $macro]]
+    set start [$inst getLocation]
+    set best [list $start [expr {abs($shift - $middle)}]]
+    foreach share $eco_gate_shares {
+      lassign $start x y
+      $inst setLocation [expr {round($x + $share * ($root_x - $x))}] [expr {round($y + $share * ($root_y - $y))}]
+      legalize_new
+      estimate_parasitics -placement
+      set trial [expr {abs([arrival $macro/$macro_clock_pin] - [dict get $macro_arrival $macro] - $middle)}]
+      if {$trial < [lindex $best 1]} {
+        set best [list [$inst getLocation] $trial]
+      }
+    }
+    $inst setLocation {*}[lindex $best 0]
+    legalize_new
+    note [format "gate of %s placed %.1f um from its first place, %.1f ps off its group's median" $macro \
+      [expr {(abs([lindex $best 0 0] - [lindex $start 0]) + abs([lindex $best 0 1] - [lindex $start 1])) / 1000.0}] [lindex $best 1]]
+  }
+}
+
 set resized_tree {}
 set removed_tree {}
 dict for {root_name members} $groups {
   set root [$block findInst $root_name]
-  set shift [group_shift $members]
-  note [format "group %s: %d macros %.1f ps later than in release 1.1 with the gates in" $root_name [llength $members] $shift]
-  for {set step 0} {$step < $eco_tree_steps && $shift > $eco_arrival_tolerance} {incr step} {
+  set shifts [group_shifts $members]
+  set worst [worst_shift $shifts]
+  note [format "group %s: %d macros %.1f to %.1f ps later than in release 1.1 with the gates in" $root_name \
+    [llength $members] [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+  for {set step 0} {$step < $eco_tree_steps && $worst > $eco_arrival_tolerance} {incr step} {
     set best ""
-    set best_shift $shift
+    set best_worst $worst
     set chain [feed_chain $root]
 
-    # a delay buffer next to the root
-    set first [lindex $chain 0]
-    if {$first ne "" && [string match *_delay* [$first getName]]} {
-      set input [[$first findITerm A] getNet]
-      set output [[$first findITerm Y] getNet]
-      [$root findITerm A] disconnect
-      [$root findITerm A] connect $input
-      [$first findITerm A] disconnect
-      set trial [group_shift $members]
-      [$root findITerm A] disconnect
-      [$root findITerm A] connect $output
-      [$first findITerm A] connect $input
-      if {abs($trial) < abs($best_shift)} {
-        set best [list remove $first]
-        set best_shift $trial
+    # the root, or a delay buffer, taken out, with the buffer ahead of it
+    # at each size
+    foreach inst [lrange $chain 0 1] {
+      if {$inst eq $root && [llength $chain] < 2} continue
+      if {$inst ne $root && ![string match *_delay* [$inst getName]]} continue
+      set bypassed [bypass $inst]
+      set driver [driver_of [lindex $bypassed 0]]
+      set master [$driver getMaster]
+      foreach size [concat [list [$master getName]] $eco_tree_sizes] {
+        if {[lsearch -exact $eco_tree_sizes [$master getName]] < 0 && $size ne [$master getName]} continue
+        $driver swapMaster [$db findMaster $size]
+        set trial [worst_shift [group_shifts $members]]
+        puts [format "  trial: %s out, %s at %s: largest difference %.1f ps" [$inst getName] [$driver getName] $size $trial]
+        if {$trial < $best_worst} {
+          set best [list remove $inst $driver $size]
+          set best_worst $trial
+        }
+      }
+      $driver swapMaster $master
+      restore $bypassed
+    }
+
+    # a buffer one size up or down
+    foreach inst $chain {
+      foreach direction {1 -1} {
+        set size [resized $inst $direction]
+        if {$size eq ""} continue
+        set master [$inst getMaster]
+        $inst swapMaster [$db findMaster $size]
+        set trial [worst_shift [group_shifts $members]]
+        puts [format "  trial: %s at %s: largest difference %.1f ps" [$inst getName] $size $trial]
+        $inst swapMaster $master
+        if {$trial < $best_worst} {
+          set best [list resize $inst $size]
+          set best_worst $trial
+        }
       }
     }
 
-    # the root or a feeder one size up
-    foreach inst [concat [list $root] $chain] {
-      set size [upsized $inst]
-      if {$size eq ""} continue
-      set master [$inst getMaster]
-      $inst swapMaster [$db findMaster $size]
-      set trial [group_shift $members]
-      $inst swapMaster $master
-      if {abs($trial) < abs($best_shift)} {
-        set best [list resize $inst $size]
-        set best_shift $trial
-      }
-    }
-
-    if {$best eq "" || $shift - abs($best_shift) < 0.5} break
+    if {$best eq "" || $worst - $best_worst < 0.5} break
     if {[lindex $best 0] eq "remove"} {
-      set delay [lindex $best 1]
-      set input [[$delay findITerm A] getNet]
-      set output [[$delay findITerm Y] getNet]
-      [$root findITerm A] disconnect
-      [$root findITerm A] connect $input
-      lappend removed_tree [$delay getName]
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $output
+      lassign $best kind inst driver size
+      set name [$inst getName]
+      lassign [bypass $inst] input output
       dict set lost_pins [$input getName] 1
-      note [format "  removed %s: %.1f ps" [lindex $removed_tree end] $best_shift]
+      if {$inst eq $root} {
+        set root $driver
+      }
+      lappend removed_tree $name
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      if {[[$driver getMaster] getName] ne $size} {
+        $driver swapMaster [$db findMaster $size]
+        lappend resized_tree [$driver getName]
+      }
+      note [format "  removed %s, %s at %s: largest difference %.1f ps" $name [$driver getName] $size $best_worst]
     } else {
       lassign $best kind inst size
       $inst swapMaster [$db findMaster $size]
       lappend resized_tree [$inst getName]
-      note [format "  %s to %s: %.1f ps" [$inst getName] $size $best_shift]
+      note [format "  %s to %s: largest difference %.1f ps" [$inst getName] $size $best_worst]
     }
-    set shift [group_shift $members]
+    set worst [worst_shift [group_shifts $members]]
   }
   foreach macro $members {
     note [format "  %s: %+.1f ps against release 1.1" $macro \
       [expr {[arrival $macro/$macro_clock_pin] - [dict get $macro_arrival $macro]}]]
   }
 }
+set resized_tree [lsort -unique $resized_tree]
 
 # resized tree buffers are legalized with the new cells
 foreach name $resized_tree {

@@ -9,13 +9,14 @@ set eco_filler_prefix FILLER_eco2_
 # Each gate stands beside its macro's clock pin, off the macro's halo, and
 # takes the place of the leaf buffer that drove the pin.
 set eco_gate_offset 1.5
+set eco_gate_shares {0.2 0.4 0.6}
 
 # Every macro keeps the clock arrival of release 1.1 within this much, by the
-# placement estimate. The group trees are trimmed by removing delay buffers
-# and sizing the root and feeder buffers up, in the order that brings the
-# group's mean nearest.
+# placement estimate, which leaves room under the 8 ps allowed for the
+# difference between the estimate and the extracted layout.
 set eco_arrival_tolerance 3
-set eco_tree_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco_tree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco_tree_steps 12
 
 # Setup is repaired only where it falls under the margin of the first
