@@ -92,14 +92,23 @@ proc macro_cells {} {
 }
 proc worst_slack {side args} {
   set worst 1e9
-  foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 1] {
+  foreach path [find_timing_paths -path_delay $side -scenes $::eco_scenes {*}$args -group_path_count 1] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
 }
-proc worst_paths {label} {
-  foreach side {max min} name {setup hold} {
-    set at_gates [expr {[llength [gate_pins]] ? [worst_slack $side -to [gate_pins]] : "-"}]
+set eco_scenes {slow fast}
+proc worst_slack_scenes {side scenes} {
+  set saved $::eco_scenes
+  set ::eco_scenes $scenes
+  set worst [worst_slack $side]
+  set ::eco_scenes $saved
+  return $worst
+}
+proc worst_paths {label {sides {max min}}} {
+  foreach side $sides {
+    set name [dict get {max setup min hold} $side]
+    set at_gates [expr {[llength [gate_pins]] ? [format %.1f [worst_slack $side -to [gate_pins]]] : "-"}]
     note [format "%-22s %-5s gate enables %7s ps, macro read paths %7.1f ps, macro inputs %7.1f ps, block %7.1f ps" \
       $label $name $at_gates [worst_slack $side -from [macro_cells]] [worst_slack $side -to [macro_cells]] \
       [worst_slack $side]]
@@ -320,6 +329,34 @@ dict for {root_name members} $groups {
   }
 }
 
+# A buffer is sized up only where the larger cell fits in its place, so
+# that no start cell moves.
+proc occupancy {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  return $rows
+}
+proc fits {inst master} {
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [expr {$left + [$master getWidth]}]
+  if {![dict exists $::rows [$box yMin]]} {
+    return 0
+  }
+  foreach span [dict get $::rows [$box yMin]] {
+    lassign $span other_left other_right name
+    if {$name ne [$inst getName] && $other_left < $right && $other_right > $left} {
+      return 0
+    }
+  }
+  return 1
+}
+set rows [occupancy]
+
 set resized_tree {}
 set removed_tree {}
 dict for {root_name members} $groups {
@@ -343,6 +380,7 @@ dict for {root_name members} $groups {
       set master [$driver getMaster]
       foreach size [concat [list [$master getName]] $eco_tree_sizes] {
         if {[lsearch -exact $eco_tree_sizes [$master getName]] < 0 && $size ne [$master getName]} continue
+        if {![fits $driver [$db findMaster $size]]} continue
         $driver swapMaster [$db findMaster $size]
         set trial [worst_shift [group_shifts $members]]
         puts [format "  trial: %s out, %s at %s: largest difference %.1f ps" [$inst getName] [$driver getName] $size $trial]
@@ -359,7 +397,7 @@ dict for {root_name members} $groups {
     foreach inst $chain {
       foreach direction {1 -1} {
         set size [resized $inst $direction]
-        if {$size eq ""} continue
+        if {$size eq "" || ![fits $inst [$db findMaster $size]]} continue
         set master [$inst getMaster]
         $inst swapMaster [$db findMaster $size]
         set trial [worst_shift [group_shifts $members]]
@@ -387,12 +425,14 @@ dict for {root_name members} $groups {
       if {[[$driver getMaster] getName] ne $size} {
         $driver swapMaster [$db findMaster $size]
         lappend resized_tree [$driver getName]
+        set rows [occupancy]
       }
       note [format "  removed %s, %s at %s: largest difference %.1f ps" $name [$driver getName] $size $best_worst]
     } else {
       lassign $best kind inst size
       $inst swapMaster [$db findMaster $size]
       lappend resized_tree [$inst getName]
+      set rows [occupancy]
       note [format "  %s to %s: largest difference %.1f ps" [$inst getName] $size $best_worst]
     }
     set worst [worst_shift [group_shifts $members]]
@@ -404,14 +444,6 @@ dict for {root_name members} $groups {
 }
 set resized_tree [lsort -unique $resized_tree]
 
-# resized tree buffers are legalized with the new cells
-foreach name $resized_tree {
-  dict set is_added $name 1
-}
-legalize_new
-foreach name $resized_tree {
-  dict unset is_added $name
-}
 load_parasitics
 worst_paths "gates in"
 
@@ -422,6 +454,10 @@ if {!$eco_repair_slvt} {
 }
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+worst_paths "after setup repair" max
+
+# Once the shift mode is loaded, setup reads here follow its constraints, so
+# only hold is reported from here on.
 source flow/shift_mode.tcl
 load_parasitics
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
@@ -446,7 +482,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-worst_paths "after repair"
+worst_paths "after repair" min
+note [format "%-22s hold  shift mode %7.1f ps" "after repair" [worst_slack_scenes min {shift_slow shift_fast}]]
 
 # the placement round's result, from which the change's stage margin counts
 write_db $build_dir/eco_placed.odb
@@ -500,7 +537,8 @@ foreach inst [$block getInsts] {
   lassign [dict get $before $name] master x y orient
   if {$master ne [[$inst getMaster] getName]} {
     lappend resized_names $name
-  } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+  }
+  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
     lappend moved_names $name
   }
 }
@@ -578,6 +616,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_route.spef
 read_spef $build_dir/eco_route.spef
-worst_paths "routed"
+worst_paths "routed" min
+note [format "%-22s hold  shift mode %7.1f ps" "routed" [worst_slack_scenes min {shift_slow shift_fast}]]
 note "run time: [expr {[clock seconds] - $started}] s"
 close $report
