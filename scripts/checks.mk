@@ -17,7 +17,7 @@ OUTLINE_FLOORPLAN ?= $(BUILD)/1_floorplan.def
 
 OWN_CHECKS := check-scan check-slvt check-dont-use check-clock-cells check-outline check-margins check-rc check-xprop
 
-.PHONY: own-checks $(OWN_CHECKS) check-cases
+.PHONY: own-checks $(OWN_CHECKS) check-cases macro-clocks
 
 include tools/checks.mk
 
@@ -75,6 +75,31 @@ check-rc: $(TECH_BUILD)/prepared
 	  || { grep -v '^\[' $(CHECK_BUILD)/rc.log | tail -20; exit 1; }
 	$(PYTHON) scripts/check_rc.py $(CHECK_BUILD)/rc $(CLOCK_PERIOD_PS)
 
+# Macro clock arrivals, leads and pin slews, one corner a session. Sign-off
+# extracts once, with one set of RC rules, and writes that SPEF under each
+# corner's name (SS, TT and FF), so the corners differ only in their cells.
+# A corner that fails leaves no table, and the comparison fails on it.
+MACRO_CLOCK_LAYOUT ?= $(BUILD)/final.odb
+MACRO_CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+MACRO_CLOCK_OUT ?= $(CHECK_BUILD)/macro_clocks
+MACRO_CLOCK_REFERENCE ?=
+MACRO_LEAD_TOLERANCE := 8
+# Sign-off's clock-pin slew bar for asap7 (clock_slew_ps) stands at the
+# typical corner. It is held here at every corner.
+MACRO_CLOCK_SLEW_LIMIT := 60
+
+macro-clocks: $(TECH_BUILD)/prepared
+	@mkdir -p $(MACRO_CLOCK_OUT)
+	@for corner in SS TT FF; do \
+	  echo "macro clocks at $$corner from $(MACRO_CLOCK_LAYOUT) and $(MACRO_CLOCK_SPEF_DIR)/$$corner.spef"; \
+	  rm -f $(MACRO_CLOCK_OUT)/$$corner.tsv; \
+	  CHECK_LAYOUT=$(MACRO_CLOCK_LAYOUT) CHECK_CORNER=$$corner CHECK_SPEF=$(MACRO_CLOCK_SPEF_DIR)/$$corner.spef \
+	    CHECK_OUTPUT=$(MACRO_CLOCK_OUT)/$$corner.tsv $(PNR) scripts/macro_clocks.tcl > $(MACRO_CLOCK_OUT)/$$corner.log 2>&1 \
+	    || grep '^FAIL' $(MACRO_CLOCK_OUT)/$$corner.log || tail -5 $(MACRO_CLOCK_OUT)/$$corner.log; \
+	done
+	$(PYTHON) scripts/macro_clocks.py $(MACRO_CLOCK_OUT) $(if $(MACRO_CLOCK_REFERENCE),--reference $(MACRO_CLOCK_REFERENCE)) \
+	  --tolerance $(MACRO_LEAD_TOLERANCE) --slew-limit $(MACRO_CLOCK_SLEW_LIMIT)
+
 # Each check once on a bad input, which it must fail.
 CASE_BUILD := $(CHECK_BUILD)/cases
 
@@ -102,6 +127,8 @@ check-cases: $(TECH_BUILD)/prepared
 	$(call expect_failure,outline,$(PYTHON) scripts/check_outline.py $(BUILD)/1_floorplan.def tests/cases/outline.def)
 	$(call expect_failure,margins,$(PYTHON) scripts/check_margins.py tests/cases/margins/sta.tsv tree:65:tests/cases/margins/tree.txt)
 	$(call expect_failure,rc,$(PYTHON) scripts/check_rc.py tests/cases/rc $(CLOCK_PERIOD_PS))
+	$(call expect_failure,macro_clocks,$(PYTHON) scripts/macro_clocks.py tests/cases/macro_clocks/changed \
+	  --reference tests/cases/macro_clocks/reference --tolerance $(MACRO_LEAD_TOLERANCE) --slew-limit $(MACRO_CLOCK_SLEW_LIMIT))
 	tclsh tests/cases/handoff_views.tcl $(BUILD)/handoff $(CASE_BUILD)/handoff
 	$(call expect_failure,handoff,HANDOFF_DIR=$(CASE_BUILD)/handoff $(PNR) flow/handoff_check.tcl)
 	$(call expect_failure,eco_frozen,$(PYTHON) scripts/eco_frozen.py tests/cases/eco_change_miscounted.txt)
