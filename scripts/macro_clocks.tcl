@@ -26,8 +26,9 @@ if {$corner ni {SS TT FF}} {
   fail "unknown corner $corner"
 }
 
-# Each session reads the cells of one corner only, because with several
-# corners loaded the clock latencies and slews are taken across all of them.
+# Each session reads the cells of one corner only. With several corners
+# loaded, the slew and clock latency reports take their least and greatest
+# figures across all of them (fast early, slow late).
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
 } else {
