@@ -55,6 +55,10 @@ end the check with a failure, never with a pass or a zero count.
      - make rule only
      - ``xcheck_tb`` in the four-state simulator
      - no unknown control output after reset (Verification, Four-state check)
+   * - ``macro-clocks``
+     - ``macro_clocks.tcl``, ``macro_clocks.py``
+     - clock arrival, lead and pin slew of every macro at SS, TT and FF
+     - 60 ps slew, lead within 8 ps of a reference layout
 
 Scan shift
 ----------
@@ -213,6 +217,115 @@ the testbench's models of the kit cells that the RTL instantiates. It fails
 if the simulator reports an error or if the log has no ``XCHECK PASS`` line.
 The simulator command stands in ``tools/``.
 
+Macro clocks
+------------
+
+``macro_clocks.tcl`` runs in the layout tool on a routed database with
+sign-off's SPEF of one corner, and reads the cells of that corner only, so
+``make macro-clocks`` starts it once each for SS, TT and FF. The macros'
+typical view serves all three. Clocks are propagated, as after the tree. For
+each macro it writes one row of a table (``SS.tsv``, ``TT.tsv``, ``FF.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``arrival_ps``
+     - rising ``clk`` edge at the macro clock pin, midway between early and
+       late
+   * - ``register_mean_ps``
+     - mean arrival at the ``clk`` registers that start a path to any other
+       input of the macro
+   * - ``lead_ps``
+     - register mean minus the macro arrival
+   * - ``slew_ps``
+     - the larger of the rising and falling slews at the clock pin
+   * - ``registers``
+     - number of those registers (49 for a strip macro, 151 for a staging
+       macro)
+
+A driver with a load and no parasitics, a macro without a clock arrival or a
+feeding register, and a report line in no known form end the run with a
+failure, and no table is written. The frozen layout's SPEF on the layout of
+release 1.1 fails this way on the 500 drivers that the change added, but a
+change that only reroutes nets would not be caught.
+
+Sign-off extracts once with one set of RC rules and writes that SPEF as
+``SS.spef``, ``TT.spef`` and ``FF.spef`` in its ``parasitics`` folder, so the
+three corners differ only in their cells.
+
+``macro_clocks.py`` reads the three tables and fails on a clock-pin slew over
+60 ps at any corner. Sign-off's bar on clock-pin slew is the same 60 ps, at
+the typical corner only. Where ``MACRO_CLOCK_REFERENCE`` names the tables of
+another layout, it also fails on a lead that differs from that layout's by
+more than 8 ps at any corner, and on a corner or macro that either side
+lacks. Engineering change 2, which puts a clock gate in front of every macro
+clock pin, is held this way to the leads of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``MACRO_CLOCK_LAYOUT``
+     - ``final.odb`` of the build folder
+   * - ``MACRO_CLOCK_SPEF_DIR``
+     - ``parasitics`` of the sign-off output folder
+   * - ``MACRO_CLOCK_OUT``
+     - ``build/checks/macro_clocks``
+   * - ``MACRO_CLOCK_REFERENCE``
+     - none, so only the slews are judged
+
+On the frozen layout of Sixth full pass and on that of release 1.1, each with
+its own sign-off extraction, every corner took about 4 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - corner
+     - macro clock arrival (ps)
+     - lead (ps)
+     - slew (ps)
+   * - frozen
+     - SS
+     - 249.8 to 267.5
+     - 48.2 to 62.7
+     - 20.4 to 40.3
+   * - frozen
+     - TT
+     - 194.1 to 209.9
+     - 31.3 to 45.1
+     - 15.5 to 36.6
+   * - frozen
+     - FF
+     - 160.5 to 178.9
+     - 21.2 to 39.8
+     - 13.1 to 34.7
+   * - release 1.1
+     - SS
+     - 249.8 to 267.5
+     - 48.7 to 63.0
+     - 20.4 to 40.3
+   * - release 1.1
+     - TT
+     - 194.1 to 209.9
+     - 31.5 to 45.2
+     - 15.5 to 36.6
+   * - release 1.1
+     - FF
+     - 160.5 to 178.8
+     - 21.3 to 39.9
+     - 13.1 to 34.7
+
+Against the frozen layout, release 1.1 moves no lead by more than 0.5 ps.
+The lead shrinks with the clock insertion at the faster corners. Only at SS
+is it near the macros' 50 ps hold, and at TT and FF the paths themselves
+make up the rest, as sign-off's hold timing shows. On the frozen layout
+the register arrivals of these runs agree with sign-off's clock arrivals at
+the 6,484 ``clk`` registers within 0.13 ps at every corner.
+
 Results
 -------
 
@@ -312,6 +425,11 @@ Failure cases
    * - change's stage margin
      - the ``eco`` stage without the frozen extraction
      - the stage needs the start layout's extraction
+   * - macro clocks
+     - ``macro_clocks/changed``, the frozen layout's tables with the
+       ``clk`` arrival of one strip macro 20 ps later at SS and a slew of
+       64.2 ps at another at TT, against ``macro_clocks/reference``
+     - the lead of 42.7 ps against 62.7 ps, and the slew over 60 ps
    * - hand-off views
      - the views of ``make handoff`` with ``ring_out`` taken out of the LEF
        and ``ring_clk`` no longer a clock pin of the FF view

@@ -136,6 +136,36 @@ lead falls short. A whole row from one root took 140 to 175 ps on its own, slowe
 taps are looked for only ahead of the clock gates, because a macro behind a
 gate would be clocked only while its unit is enabled.
 
+On the routed layout of Sixth full pass, with sign-off's extraction, every
+macro leads its registers by 2 to 14 ps more at SS than the tree builder
+prints (Project checks, Macro clocks). To find where the difference arises,
+the tree stage was timed again once all five groups stood and again after
+its repair, and the tree and routed databases were timed at SS alone on the
+same estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change of lead (ps)
+   * - feeder chains hung after the register mean was taken
+     - +0.9 to +6.7
+   * - repair and detailed placement after the tree
+     - -1.0 to +0.1
+   * - each macro's own registers in place of its group's
+     - -2.3 to +2.2
+   * - routing and the hold repair after it, on estimated wires
+     - -0.1 to +0.1
+   * - sign-off's extraction in place of the estimate
+     - +0.1 to +6.6
+
+The builder takes the mean of a group's registers before it hangs that
+group's feeder chain, and the groups hung later load the register tree too.
+Their chains hang on trunk nets (``clknet_0_clk``, ``clknet_1_0__f_clk``) and
+on the ``clk`` port itself, so the registers behind those nets move later by
+more than the macros do. The printed leads are therefore low by up to 7 ps,
+and the lead that the layout keeps is set only once every group stands.
+
 Port registers
 --------------
 

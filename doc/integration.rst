@@ -155,9 +155,9 @@ SS. The staging pair led its registers by 51 ps, the south row by 43 to
 layout of Fifth full pass the north row had led by only 3 to 18 ps, so the
 lead moves with the register tree from one layout to the next. These are
 estimates on the typical-only macro views and on
-estimated wires. The macro clock arrival was not measured on the routed
-layout, nor at FF or TT, because the sign-off output holds no arrival at the
-macro clock pins.
+estimated wires. Because the sign-off output holds no arrival at the
+macro clock pins, the project measures them itself on the routed layout with
+sign-off's extraction, at SS, TT and FF (Project checks, Macro clocks).
 
 The timing views also carry a minimum and a maximum clock tree path for each
 clock pin. These are the timing model's own figures, not the register
