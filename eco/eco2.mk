@@ -104,3 +104,13 @@ eco2-own-checks:
 	  CHECK_BUILD=build/checks_$(ECO2) RTL_FILES="$(ECO2_RTL_FILES)" OUTLINE_FLOORPLAN=$(BUILD)/1_floorplan.def \
 	  MARGIN_STAGES=eco:$(ECO2_STAGE_MARGIN):$(ECO2_BUILD)/eco_placed.odb \
 	  MARGIN_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef
+
+# Every macro keeps the clock lead over its feeding registers that it has in
+# release 1.1, within 8 ps at SS, TT and FF, on each routed layout with its
+# sign-off extraction.
+.PHONY: eco2-macro-clocks
+eco2-macro-clocks:
+	$(MAKE) --no-print-directory macro-clocks BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	  MACRO_CLOCK_OUT=build/checks_$(ECO)/macro_clocks
+	$(MAKE) --no-print-directory macro-clocks BUILD=$(ECO2_BUILD) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+	  MACRO_CLOCK_OUT=build/checks_$(ECO2)/macro_clocks MACRO_CLOCK_REFERENCE=build/checks_$(ECO)/macro_clocks
