@@ -123,7 +123,12 @@ estimate_parasitics -placement
 set macro_arrival [dict create]
 foreach gate $gates {
   set macro [lindex $gate 2]
-  dict set macro_arrival $macro [arrival $macro/$macro_clock_pin]
+  foreach scene {slow fast} {
+    dict set macro_arrival $macro $scene [arrival $macro/$macro_clock_pin $scene]
+  }
+}
+proc shift_of {macro {scene slow}} {
+  return [expr {[arrival $macro/$::macro_clock_pin $scene] - [dict get $::macro_arrival $macro $scene]}]
 }
 
 # placement of every cell before the change
@@ -143,11 +148,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# test enable nets, from the clock gates that stand already
+# Each gate's test enable joins the scan enable net of the nearest scan flop
+# or clock gate.
 set test_enables {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[matches [[$inst getMaster] getName] {ICG* SDF*}]} {
     set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
     lappend test_enables [list [$iterm getNet] $x $y]
   }
@@ -187,6 +194,7 @@ foreach gate $gates {
   $clock_pin connect $gated
   [$inst findITerm CLK] connect $group_net
   [$inst findITerm ENA] connect [[$macro findITerm ce_in] getNet]
+  dict set lost_pins [[[$macro findITerm ce_in] getNet] getName] 1
 
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set box [$macro getBBox]
@@ -232,12 +240,16 @@ proc legalize_new {} {
 legalize_new
 
 # Each group tree is trimmed until every macro of the group comes back near
-# its release 1.1 arrival: the root or a delay buffer ahead of it is
-# removed, or a buffer of the group tree is sized one step, whichever leaves
-# the largest difference in the group smallest.
-proc group_shifts {members} {
+# its release 1.1 arrival: a buffer of the group tree is removed, or sized
+# one step, whichever leaves the largest difference in the group smallest.
+# The feeders stand 90 um apart, which leaves room to take one out.
+proc group_shifts {members {scenes {slow fast}}} {
   estimate_parasitics -placement
-  return [lmap macro $members {expr {[arrival $macro/$::macro_clock_pin] - [dict get $::macro_arrival $macro]}}]
+  set shifts {}
+  foreach scene $scenes {
+    lappend shifts {*}[lmap macro $members {shift_of $macro $scene}]
+  }
+  return $shifts
 }
 proc worst_shift {shifts} {
   return [tcl::mathfunc::max {*}[lmap shift $shifts {expr {abs($shift)}}]]
@@ -304,7 +316,7 @@ foreach gate $gates {
 }
 dict for {root_name members} $groups {
   if {[llength $members] < 3} continue
-  set shifts [group_shifts $members]
+  set shifts [group_shifts $members slow]
   set middle [median $shifts]
   lassign [[$block findInst $root_name] getLocation] root_x root_y
   foreach macro $members shift $shifts {
@@ -317,7 +329,7 @@ dict for {root_name members} $groups {
       $inst setLocation [expr {round($x + $share * ($root_x - $x))}] [expr {round($y + $share * ($root_y - $y))}]
       legalize_new
       estimate_parasitics -placement
-      set trial [expr {abs([arrival $macro/$macro_clock_pin] - [dict get $macro_arrival $macro] - $middle)}]
+      set trial [expr {abs([shift_of $macro] - $middle)}]
       if {$trial < [lindex $best 1]} {
         set best [list [$inst getLocation] $trial]
       }
@@ -359,6 +371,7 @@ set rows [occupancy]
 
 set resized_tree {}
 set removed_tree {}
+set rewired_tree {}
 dict for {root_name members} $groups {
   set root [$block findInst $root_name]
   set shifts [group_shifts $members]
@@ -370,11 +383,10 @@ dict for {root_name members} $groups {
     set best_worst $worst
     set chain [feed_chain $root]
 
-    # the root, or a delay buffer, taken out, with the buffer ahead of it
-    # at each size
-    foreach inst [lrange $chain 0 1] {
-      if {$inst eq $root && [llength $chain] < 2} continue
-      if {$inst ne $root && ![string match *_delay* [$inst getName]]} continue
+    # a buffer of the group tree taken out, with the buffer ahead of it at
+    # each size; the first feeder stays, since its input is a register tree
+    # net
+    foreach inst [lrange $chain 0 end-1] {
       set bypassed [bypass $inst]
       set driver [driver_of [lindex $bypassed 0]]
       set master [$driver getMaster]
@@ -414,8 +426,11 @@ dict for {root_name members} $groups {
     if {[lindex $best 0] eq "remove"} {
       lassign $best kind inst driver size
       set name [$inst getName]
-      lassign [bypass $inst] input output
+      lassign [bypass $inst] input output loads
       dict set lost_pins [$input getName] 1
+      foreach iterm $loads {
+        lappend rewired_tree [[$iterm getInst] getName]
+      }
       if {$inst eq $root} {
         set root $driver
       }
@@ -438,12 +453,32 @@ dict for {root_name members} $groups {
     set worst [worst_shift [group_shifts $members]]
   }
   foreach macro $members {
-    note [format "  %s: %+.1f ps against release 1.1" $macro \
-      [expr {[arrival $macro/$macro_clock_pin] - [dict get $macro_arrival $macro]}]]
+    note [format "  %s: %+.1f ps at SS and %+.1f ps at FF against release 1.1" $macro \
+      [shift_of $macro slow] [shift_of $macro fast]]
   }
 }
 set resized_tree [lsort -unique $resized_tree]
 
+# The start nets that gained or lost pins take new names, so that the start
+# extraction, which lacks those pins, is not read for them.
+foreach name [dict keys $lost_pins] {
+  set old [$block findNet $name]
+  if {$old eq "NULL"} continue
+  set split [string last . $name]
+  set net [odb::dbNet_create $block "[string range $name 0 $split]$eco_prefix[string range $name [expr {$split + 1}] end]"]
+  $net setSigType [$old getSigType]
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$old getBTerms] {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  odb::dbNet_destroy $old
+  dict unset lost_pins $name
+  dict set lost_pins [$net getName] 1
+}
 load_parasitics
 worst_paths "gates in"
 
@@ -452,7 +487,12 @@ worst_paths "gates in"
 if {!$eco_repair_slvt} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
+# The test ports are freed while the design is repaired, as in the flow's
+# placement stages, so that the test enable nets that the gates joined are
+# buffered; the functional mode holds them at 0 again for timing repair.
+unset_case_analysis [get_ports $test_ports]
 repair_design
+set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
 worst_paths "after setup repair" max
 
@@ -601,6 +641,16 @@ note "cells resized: [llength $resized_names]"
 foreach name $resized_names {
   set kind [expr {[lsearch -exact $resized_tree $name] >= 0 ? "tree" : "repair"}]
   note "  resized $name [lindex [dict get $before $name] 0] -> [[[$block findInst $name] getMaster] getName] $kind"
+}
+set rewired_start {}
+foreach name [lsort -unique $rewired_tree] {
+  if {[dict exists $before $name] && [dict exists $now $name]} {
+    lappend rewired_start $name
+  }
+}
+note "tree cells rewired: [llength $rewired_start]"
+foreach name $rewired_start {
+  note "  rewired $name"
 }
 note "cells moved: [llength $moved_names]"
 foreach name $moved_names {

@@ -20,6 +20,7 @@ REASONS = {
         "resized": "root, feeder and delay buffers of the macro group trees are resized to keep each group's clock arrival with the gates in",
         "moved": "start cells moved by the change's legalization",
         "gates": "the macro clock gates are new cells of the group trees, and each macro clock pin is now their sink",
+        "rewired": "group tree buffers that a removed buffer drove are fed from the buffer ahead of it",
     },
 }
 KINDS = REASONS[1]
@@ -36,6 +37,14 @@ def main(path, change=1):
                 match = re.match(r"^macro clock gates: (\d+)", line)
                 if match:
                     counts["gates"] = int(match.group(1))
+                    continue
+                match = re.match(r"^tree cells rewired: (\d+)", line)
+                if match:
+                    counts["rewired"] = int(match.group(1))
+                    continue
+                match = re.match(r"^  rewired (\S+)$", line.rstrip("\n"))
+                if match:
+                    cells["rewired"].append(match.group(1).replace("\\", ""))
                     continue
                 match = re.match(r"^  (\S+) clocks (\S+)$", line.rstrip("\n"))
                 if match:

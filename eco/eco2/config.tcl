@@ -11,15 +11,15 @@ set eco_filler_prefix FILLER_eco2_
 set eco_gate_offset 1.5
 set eco_gate_shares {0.2 0.4 0.6}
 
-# Every macro keeps the clock arrival of release 1.1 within this much, by the
-# placement estimate, which leaves room under the 8 ps allowed for the
+# Every macro keeps the clock arrival of release 1.1 within this much at SS
+# and FF, by the placement estimate, which leaves room under the 8 ps allowed for the
 # difference between the estimate and the extracted layout.
-set eco_arrival_tolerance 3
+set eco_arrival_tolerance 4
 set eco_tree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco_tree_steps 12
 
-# Setup is repaired only where it falls under the margin of the first
-# change, and SLVT is free to it as there.
-set eco_setup_margin 60
+# Setup is repaired only where the change makes it fail, so that the paths
+# of the first change, which it does not touch, keep their cells.
+set eco_setup_margin 0
 set eco_repair_slvt 1
