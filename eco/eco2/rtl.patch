@@ -1,3 +1,31 @@
+--- a/rtl/gather.sv
++++ b/rtl/gather.sv
+@@ -22,6 +22,7 @@
+   output logic [STRIP_ROWS-1:0]        read_enable,
+   output logic [STRIP_ROWS-1:0][10:0]  read_address,
+   input  logic [STRIP_ROWS-1:0][35:0]  read_data,
++  input  logic [STRIP_ROWS-1:0]        bank_enable,
+ 
+   // window register, E8
+   output logic                         window_valid,
+@@ -75,6 +76,17 @@
+     right_odd_stage <= {right_odd_stage[0], right_odd};
+   end
+ 
++  // A macro's read data is valid only in the cycle after an edge at which
++  // the macro was enabled. A gated macro holds its last word otherwise, so a
++  // select one cycle late would still pass every testbench run.
++  for (genvar m = 0; m < STRIP_ROWS; m++) begin : g_check
++    always_ff @(posedge clk) begin
++      if (valid_stage[1] && (top_stage[1][m / 2] || bottom_stage[1][m / 2])) begin
++        a_read_bank_enabled : assert ($past(bank_enable[m]));
++      end
++    end
++  end
++
+   // This is the macro read path. The selects are one-hot, so each output bit
+   // is a flat AND-OR of the ten macros of one parity, and only the parity
+   // swap follows before the window register.
 --- /dev/null
 +++ b/rtl/macro_clock_gate.sv
 @@ -0,0 +1,17 @@
@@ -20,7 +48,15 @@
 +endmodule
 --- a/rtl/reproj.sv
 +++ b/rtl/reproj.sv
-@@ -298,6 +298,7 @@
+@@ -105,6 +105,7 @@
+   logic [STRIP_ROWS-1:0]         read_enable;
+   logic [STRIP_ROWS-1:0][10:0]   read_address;
+   logic [STRIP_ROWS-1:0][35:0]   read_data;
++  logic [STRIP_ROWS-1:0]         bank_enable;
+   logic                          window_valid;
+   logic                          window_border;
+   logic [7:0]                    window_weight_x;
+@@ -298,6 +299,7 @@
    staging_fifo u_staging (
      .clk        (clk),
      .core_reset (core_reset),
@@ -28,6 +64,24 @@
      .push       (stage_push),
      .push_word  (stage_word),
      .pop_ready  (pop_ready),
+@@ -341,7 +343,8 @@
+     .write_address (write_address),
+     .even_pixel    (even_pixel),
+     .odd_pixel     (odd_pixel),
+-    .read_data     (read_data)
++    .read_data     (read_data),
++    .bank_enable   (bank_enable)
+   );
+ 
+   // pose and slice setup
+@@ -487,6 +490,7 @@
+     .read_enable     (read_enable),
+     .read_address    (read_address),
+     .read_data       (read_data),
++    .bank_enable     (bank_enable),
+     .window_valid    (window_valid),
+     .window_border   (window_border),
+     .window_weight_x (window_weight_x),
 --- a/rtl/sram_staging.sv
 +++ b/rtl/sram_staging.sv
 @@ -1,5 +1,6 @@
@@ -57,10 +111,17 @@
      .ce_in   (enable),
      .we_in   (write),
      .addr_in (address),
-@@ -16,4 +27,5 @@
+@@ -16,4 +27,12 @@
      .rd_out  (read_data)
    );
  
++  // While clk is high the macro clock must follow the enable sampled at its
++  // edge. The check runs on the clock levels and reports at the end of the
++  // time step, because the gated edge comes after the clk edge in the same
++  // step and enable changes after both.
++  always @(clk or macro_clk) begin
++    a_clock_follows_enable : assert final (!clk || $isunknown(enable || scan_en) || macro_clk == (enable || scan_en));
++  end
 +
  endmodule
 --- a/rtl/sram_strip.sv
@@ -92,10 +153,17 @@
      .ce_in   (enable),
      .we_in   (write),
      .addr_in (address),
-@@ -16,4 +27,5 @@
+@@ -16,4 +27,12 @@
      .rd_out  (read_data)
    );
  
++  // While clk is high the macro clock must follow the enable sampled at its
++  // edge. The check runs on the clock levels and reports at the end of the
++  // time step, because the gated edge comes after the clk edge in the same
++  // step and enable changes after both.
++  always @(clk or macro_clk) begin
++    a_clock_follows_enable : assert final (!clk || $isunknown(enable || scan_en) || macro_clk == (enable || scan_en));
++  end
 +
  endmodule
 --- a/rtl/staging_fifo.sv
@@ -118,11 +186,45 @@
        .address    (address),
 --- a/rtl/strip_buffer.sv
 +++ b/rtl/strip_buffer.sv
-@@ -65,6 +65,7 @@
+@@ -18,7 +18,10 @@
+   input  logic [35:0]                   odd_pixel,
  
+   // read data after E7
+-  output logic [STRIP_ROWS-1:0][35:0]   read_data
++  output logic [STRIP_ROWS-1:0][35:0]   read_data,
++
++  // macro enables, for the gather's read check
++  output logic [STRIP_ROWS-1:0]         bank_enable
+ );
+ 
+   logic        data_clk;
+@@ -63,8 +66,11 @@
+       address <= write ? write_address : read_address[m];
+     end
+ 
++    assign bank_enable[m] = enable;
++
      sram_strip u_ram (
        .clk        (clk),
 +      .scan_en    (scan_en),
        .enable     (enable),
        .write      (write_enable),
        .address    (address),
+--- a/rtl/strip_drain.sv
++++ b/rtl/strip_drain.sv
+@@ -183,6 +183,15 @@
+     .gated_clk   (next_clk)
+   );
+ 
++  // A staging word is taken only in the cycle of its read_valid. A gated
++  // macro holds its last word, so a word taken a cycle late would still pass
++  // every testbench run. The loads of the open gates in reset are discarded.
++  always_ff @(posedge clk) begin
++    if (!core_reset && (next_from_read || (head_load && !next_valid))) begin
++      a_word_with_valid : assert (read_valid);
++    end
++  end
++
+   always_ff @(posedge head_clk) begin
+     head <= next_valid ? next : arriving;
+   end
