@@ -136,6 +136,56 @@ lead falls short. A whole row from one root took 140 to 175 ps on its own, slowe
 taps are looked for only ahead of the clock gates, because a macro behind a
 gate would be clocked only while its unit is enabled.
 
+Macro clock gates from release 1.2
+----------------------------------
+
+Release 1.2 is release 1.1 with one change, made as an engineering change on
+its routed layout. Each of the 22 macros gets a clock gate of its own between
+``clk`` and its clock pin, so a macro is clocked only in the cycles in which
+it is read or written. The gate is an ``ICGx8DC_ASAP7_75t_L`` in the wrapper
+``macro_clock_gate``, instance ``u_gate.u_icg`` of each macro wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - enable
+   * - ``u_strip.g_bank[m].u_ram.u_gate.u_icg``
+     - 20
+     - the bank's registered ``enable``, which the macro samples on ``ce_in``
+   * - ``u_staging.g_bank[b].u_ram.u_gate.u_icg``
+     - 2
+     - ``write_here || read_here``, the macro's ``ce_in``
+
+The gate's enable is the macro's ``ce_in`` net itself, so the gate is open
+in exactly the cycles whose edge the macro would act on, and the layout can
+take the enable from that net at the macro's pin. Each gate drives one
+macro clock pin of 25 fF and nothing else. An ``ICGx2`` gives an 88 ps edge
+there at TT, over the 60 ps slew limit on clock pins, while the
+``ICGx8DC`` gives about 24 ps. Its delay of about 38 ps at SS adds to the
+macro's clock arrival behind the macro trees of Macro clocks.
+
+The gates keep to the clocking rules of the specification (Reprojection
+engine, Resets, and Clocks, test and power) as follows.
+
+- Every other gate is open while its domain is in reset, so that every
+  register with a reset sees a clock edge. A macro holds no register, so its
+  gate follows ``ce_in`` alone and is not opened by ``core_reset``. The strip
+  enables are cleared in reset and the staging FIFO neither pushes nor pops,
+  so the macro clocks stop during a core reset.
+- The per-macro address and control registers, the port registers and the
+  window register stay on the ungated clock. Only the macros are behind the
+  new gates.
+- ``scan_en`` drives the test enable, as for every other gate, so all macro
+  clocks run in ``shift``.
+
+A gated macro keeps its last read data until its next access, where the
+macro model gives unknown data in every cycle without ``ce_in``. A unit that
+used a macro's data one cycle late would therefore pass every testbench run
+on the gated design. Assertions in the RTL check the gates and the units that
+read the macros (Verification, Release 1.2 assertions).
+
 Port registers
 --------------
 

@@ -456,7 +456,9 @@ gate enables, so the assertion of a pin reaches control logic only on a clock
 edge. Only the immediate synchronizer output blocks the ports. Control and
 valid registers take a synchronous reset, datapath registers take none, and
 every clock gate is enabled while its domain is in reset, so every register
-with a reset sees a clock edge.
+with a reset sees a clock edge. From release 1.2 the macros have clock gates
+of their own, which stay closed in reset because a macro holds no register
+(Clock trees, Macro clock gates from release 1.2).
 
 ``rst_n`` alone clears the core's control state and the counters, cuts the
 row being sent, discards the pose words up to the next ``pose_last``, returns
@@ -493,7 +495,9 @@ Clocks, test and power
        the staging packer, the coordinate stages, the bilinear filter and the
        slice setup sequencer. Port registers, per-macro registers and the
        window register are never behind a gate. ``scan_en`` drives the test
-       enable of every gate.
+       enable of every gate. From release 1.2 each macro clock pin is also
+       behind a gate, open in the cycles with the macro's ``ce_in`` (Clock
+       trees, Macro clock gates from release 1.2).
    * - ``ring_clk`` tree
      - a small tree over the ring chain at the north centre
    * - scan

@@ -498,3 +498,52 @@ gives the same pixel, so no test can tell whether its weight is clamped. The
 sweep turns in four steps of one slice each, and the perspective of the
 right turn puts part of the columns right of the image on rows that are not
 served or below the image.
+
+Release 1.2 assertions
+----------------------
+
+Release 1.2 puts every macro behind a clock gate of its own (Clock trees,
+Macro clock gates from release 1.2). The testbench, the model and the bench
+patch of release 1.1 stay as they are, and the change's design description
+names the same twelve runs. A gated macro keeps its last read data, where
+the macro model gives unknown data without ``ce_in``, so a unit that used a
+macro's data one cycle late would still pass every run. The testbench cannot
+see inside the design, so the gates and the units that read the macros are
+checked by immediate assertions in the RTL. Sign-off's bench runs evaluate
+them in Verilator, and the four-state reset check evaluates them from an
+unknown start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - module
+     - check
+   * - ``a_clock_follows_enable``
+     - ``sram_strip``, ``sram_staging``
+     - while ``clk`` is high, the macro clock is high exactly when ``ce_in``
+       or ``scan_en`` was high at the edge, so the clock rises in every
+       enabled cycle and in no other. Skipped where that enable is unknown,
+       as before the first reset.
+   * - ``a_read_bank_enabled``
+     - ``gather``
+     - a strip macro whose data a valid sample selects after E7 had its
+       enable high in the cycle before E7, so the data comes from its access
+       at E7. The strip buffer brings its enables out as ``bank_enable`` for
+       this check.
+   * - ``a_word_with_valid``
+     - ``strip_drain``
+     - the head or next word is loaded from ``read_word`` only with
+       ``read_valid``. Loads in a core reset, which are discarded, are not
+       checked.
+
+The macro clock check runs on the levels of both clocks and reports at the
+end of the time step, because the gated edge follows the ``clk`` edge within
+the step. Synthesis drops the assertions. The netlist synthesized from the
+patched RTL is the same with and without them, cell for cell.
+
+On the patched RTL sign-off's bench check passes all twelve runs, and its
+coverage check reaches 100% of the lines (887 of 887) and 98.99% of the
+branches (392 of 396). The four branches left are those of release 1.1, and
+every branch of the new checks is reached. The four-state reset check passes
+on the patched RTL.
