@@ -291,7 +291,7 @@ Release 1.1 bench
 -----------------
 
 Release 1.1 adds the column clamp of Arithmetic, Column clamp from release
-1.2. The frozen testbench and model stay as they are. The engineering change
+1.1. The frozen testbench and model stay as they are. The engineering change
 carries a bench patch that ``make eco-src`` applies to copies of them,
 together with the RTL patch, and the change's design description names those
 copies with the same twelve runs.
