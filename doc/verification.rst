@@ -547,3 +547,13 @@ coverage check reaches 100% of the lines (887 of 887) and 98.99% of the
 branches (392 of 396). The four branches left are those of release 1.1, and
 every branch of the new checks is reached. The four-state reset check passes
 on the patched RTL.
+
+Sign-off's mutant check on the patched RTL catches 28 of 30 mutants over all
+modules and 19 of 20 in control logic. It simulates the RTL without its
+assertions, and two of its survivors only keep a macro clock running in
+cycles without an access, which no port shows. One inverts the test enable
+at a strip macro's gate, and ``a_clock_follows_enable`` fails on that change
+in the workload, core reset and random runs. The other holds the enable of
+strip macro 14 at 1, so that the macro and its gate see the same enable in
+every cycle. That one only costs power, and no check here finds it. The
+third survivor is the issue-column mutant of ``coord_gen`` of release 1.1.
