@@ -36,23 +36,27 @@ them.
      - slowest edge at a register (ps)
    * - ``clk``
      - 6,484
-     - 389
-     - 7 to 9
-     - 279 to 297
-     - 19
-     - 40
+     - 331
+     - 7 to 8
+     - 296.1 to 325.8
+     - 29.7
+     - 55.3
    * - ``ring_clk``
      - 1,348
-     - 79
-     - 6
-     - 239 to 244
-     - 5
-     - 30
+     - 90
+     - 5 to 6
+     - 232.3 to 234.8
+     - 2.5
+     - 27.6
 
-The figures are the tree builder's at the clock tree stage of the run
-recorded in Fifth full pass. Sign-off puts the mean ``clk`` arrival at
-295.2 ps at SS on that layout, and at 308.4 ps on that of Sixth full pass,
-against the 300 ps planned. It is made of
+The figures are the tree builder's at the clock tree stage of the frozen
+layout recorded in Sixth full pass, as its clean build prints them. The
+``clk`` tree uses 29.7 ps of the 30 ps skew limit, and the builder expects
+routing to add up to 20.6 ps more. Sign-off reads 39.8 ps of clock skew on
+the routed layout of that run.
+
+Sign-off puts the mean ``clk`` arrival at 308.4 ps at SS on that layout
+(295.2 ps on Fifth full pass), against the 300 ps planned. It is made of
 about 25 ps of port input path (the BUFx4 driving cell of the constraints
 and the wire to the root), about 95 ps through the root BUFx24 and the
 trunk to the second level, and about 30 to 40 ps for each level below,
