@@ -188,24 +188,28 @@ the farthest one.
      - farthest port register from it (ps)
    * - ``clk``
      - slow
-     - 137
-     - 291.5
-     - 8.8
+     - 136
+     - 313.8
+     - 14.8
    * - ``clk``
      - fast
-     - 137
-     - 183.7
-     - 9.2
+     - 136
+     - 200.5
+     - 7.9
    * - ``ring_clk``
      - slow
      - 494
-     - 235.4
-     - 2.9
+     - 227.3
+     - 1.7
    * - ``ring_clk``
      - fast
      - 494
-     - 148.5
-     - 2.4
+     - 144.6
+     - 4.4
+
+These are the tree stage's figures on the frozen layout of Sixth full pass.
+On the routed layout sign-off reads 23.6 ps of port skew, against the 47.2 ps
+allowed.
 
 Repair after the tree
 ---------------------
