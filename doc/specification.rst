@@ -786,10 +786,53 @@ The class ``reproj_model`` predicts what the ports show:
        ``check_status``), and stimulus outside this specification, such as a
        reset shorter than its minimum
 
-A ``reproj_row`` holds ``line_cycle`` (the ``clk_edge`` count at E0),
-``display_row``, ``sync_error``, ``misses``, ``pixel[2048]`` and
-``known[2048]``. ``cut`` is set when a core reset came before the row could
-have finished, and only a prefix of the row is then expected.
+A ``reproj_row`` is one expected display row. The model of release 1.1 is
+patched with that release's testbench. It computes every sample with the
+column clamp (Arithmetic, Column clamp from release 1.1) and adds the fields
+that let the testbench count the checked pixels by the side of the image
+that their source lies on, and the border pixels by cause. It adds no call.
+Release 1.2 changes no model or testbench file and uses the model of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+     - from
+   * - ``line_cycle``
+     - the ``clk_edge`` count at E0
+     - release 1.0
+   * - ``display_row``
+     - the display row that the line start answers
+     - release 1.0
+   * - ``sync_error``
+     - the line start is a sync error, and the row is all border
+     - release 1.0
+   * - ``misses``
+     - the row's increment of ``miss_count`` (0 in a row with a sync error)
+     - release 1.0
+   * - ``pixel[2048]``, ``known[2048]``
+     - expected pixels, and whether each is known
+     - release 1.0
+   * - ``cut``
+     - a core reset came before the row could have finished, and only a
+       prefix of the row is expected
+     - release 1.0
+   * - ``border[2048]``
+     - the pixel is given the border colour, as a miss or in a row with a
+       sync error
+     - release 1.1
+   * - ``far[2048]``, ``x8[2048]``, ``y8[2048]``
+     - the projection of each pixel: whether it is far, and the source
+       position in 1/256 pixel before the column clamp
+     - release 1.1
+   * - ``cam_rows``
+     - the camera row count of the configuration that the row was computed
+       with
+     - release 1.1
+
+In a row with a sync error only ``border`` of the release 1.1 fields is set.
 
 The model predicts every value that follows from the ports. Where the ports
 leave a value open, the model marks it unknown instead of guessing: a pixel
