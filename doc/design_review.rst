@@ -249,3 +249,81 @@ its case.
        sweeping, or copied. Only 52 endpoints of the range check are copied.
      - sign-off's equivalence of the changed layout against the patched
        netlist
+
+Macro clock gates of release 1.2
+--------------------------------
+
+The macro clock gates (Clock trees, Macro clock gates from release 1.2)
+change the clock structure after the freeze and are made as an engineering
+change on the routed layout of release 1.1. Each row gives a case that the
+change must meet, the fix, and the test or run that covers it. The change's
+sign-off run is to be recorded in the run record Macro clock gates, and the
+rows that name that record give none of its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A gate drives the macro clock pin. An ``ICGx2`` gives the 25 fF pin
+       an 88 ps edge at TT, over the 60 ps limit on clock pins. The gate
+       also adds its delay to the macro clock. With the gates in place of
+       the leaf buffers and the group trees unchanged, the macros arrived up
+       to 9.5 ps later than in release 1.1 (layout stage report), which
+       takes that much from the lead that gives them their 50 ps of hold.
+     - high
+     - The gate is an ``ICGx8DC``, which gives about 24 ps beside its pin.
+       Each gate takes the place of its macro's leaf buffer, and the group
+       trees are trimmed until every macro is back near its release 1.1
+       arrival.
+     - Project checks, Macro clocks (``make eco2-macro-clocks``), which
+       holds every clock-pin slew under 60 ps and every lead within 8 ps of
+       release 1.1 at SS, TT and FF, on both sign-off runs, in the run record
+       Macro clock gates. A trial build gave at most 52.6 ps and -3.3 to +5.5 ps
+       (Clock trees, Macro clock gates from release 1.2).
+   * - The macro allowance counted twice. Sign-off's power already includes
+       the allowance that the limits add for each macro. Of the 100.26 mW
+       that sign-off gives release 1.1 in a clean build of Sixth full pass,
+       65.66 mW are the macros' own views and 25.60 mW the allowance (20 x
+       1.2 mW and 2 x 0.8 mW). A power goal that added the allowance to
+       sign-off's figure again would count a quarter of the block's power
+       twice.
+     - medium
+     - The change's power goal (50 mW) is set on sign-off's power figure, in
+       which the allowance stands once. ``scripts/power_split.py`` splits
+       sign-off's per-instance power report into the macros' views, the
+       allowance, the clock tree, the clock gates and the other logic, and
+       fails when the parts do not add up to sign-off's figure.
+     - sign-off's power against the 50 mW goal, with the split, in the run
+       record Macro clock gates. On release 1.1 the split adds up to
+       sign-off's figure.
+   * - The bench cannot reach inside the design. A gated macro keeps its
+       last read data, where the macro model gives unknown data in every
+       cycle without ``ce_in``, so a unit that used a macro's data one cycle
+       late would pass every run. A macro clock that runs in a cycle without
+       an access shows at no port.
+     - high
+     - Immediate assertions in the RTL check the gates and the units that
+       read the macros (``a_clock_follows_enable``, ``a_read_bank_enabled``,
+       ``a_word_with_valid``). Sign-off's bench runs and the four-state reset
+       check evaluate them (Verification, Release 1.2 assertions).
+     - the fault patches in ``tests/cases``, one for each assertion, each of
+       which must fail on its assertion, in the run record Macro clock
+       gates. The mutant that inverts a strip gate's test enable fails
+       ``a_clock_follows_enable`` in the workload, core reset and random
+       runs. A gate held open only costs power, and no check finds it.
+   * - Hold at the macro inputs. A macro clock that comes later takes hold
+       from the macro's inputs, which have 15.1 ps on release 1.1 by the
+       layout stage's timing, so up to 9.5 ps later could take them under
+       the 8 ps hold goal.
+     - high
+     - The group trees are trimmed back to the release 1.1 arrivals, hold is
+       repaired in both modes to the routed block's 8 ps margin after the
+       change, and the change keeps the 8 ps hold goal of release 1.1.
+     - sign-off timing of the change in both modes against the 8 ps goal, in
+       the run record Macro clock gates. On its own extraction the layout
+       stage reports 11.8 ps for the block and 14.9 ps at the macro
+       inputs.
