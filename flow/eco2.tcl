@@ -395,7 +395,6 @@ dict for {root_name members} $groups {
         if {![fits $driver [$db findMaster $size]]} continue
         $driver swapMaster [$db findMaster $size]
         set trial [worst_shift [group_shifts $members]]
-        puts [format "  trial: %s out, %s at %s: largest difference %.1f ps" [$inst getName] [$driver getName] $size $trial]
         if {$trial < $best_worst} {
           set best [list remove $inst $driver $size]
           set best_worst $trial
@@ -413,7 +412,6 @@ dict for {root_name members} $groups {
         set master [$inst getMaster]
         $inst swapMaster [$db findMaster $size]
         set trial [worst_shift [group_shifts $members]]
-        puts [format "  trial: %s at %s: largest difference %.1f ps" [$inst getName] $size $trial]
         $inst swapMaster $master
         if {$trial < $best_worst} {
           set best [list resize $inst $size]
