@@ -458,13 +458,18 @@ dict for {root_name members} $groups {
 set resized_tree [lsort -unique $resized_tree]
 
 # The start nets that gained or lost pins take new names, so that the start
-# extraction, which lacks those pins, is not read for them.
+# extraction, which lacks those pins, is not read for them. They keep their
+# non-default rules, without which a group root net was routed beside a
+# register tree net and slowed it by coupling.
 foreach name [dict keys $lost_pins] {
   set old [$block findNet $name]
   if {$old eq "NULL"} continue
   set split [string last . $name]
   set net [odb::dbNet_create $block "[string range $name 0 $split]$eco_prefix[string range $name [expr {$split + 1}] end]"]
   $net setSigType [$old getSigType]
+  if {[$old getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$old getNonDefaultRule]
+  }
   foreach iterm [$old getITerms] {
     $iterm disconnect
     $iterm connect $net
