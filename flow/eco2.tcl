@@ -392,6 +392,7 @@ dict for {root_name members} $groups {
       set master [$driver getMaster]
       foreach size [concat [list [$master getName]] $eco_tree_sizes] {
         if {[lsearch -exact $eco_tree_sizes [$master getName]] < 0 && $size ne [$master getName]} continue
+        if {$driver eq [lindex $chain end] && $size ne [$master getName]} continue
         if {![fits $driver [$db findMaster $size]]} continue
         $driver swapMaster [$db findMaster $size]
         set trial [worst_shift [group_shifts $members]]
@@ -404,8 +405,10 @@ dict for {root_name members} $groups {
       restore $bypassed
     }
 
-    # a buffer one size up or down
-    foreach inst $chain {
+    # A buffer one size up or down. The first feeder keeps its size, since
+    # its input loads a register tree net, whose registers set the port
+    # budgets.
+    foreach inst [lrange $chain 0 end-1] {
       foreach direction {1 -1} {
         set size [resized $inst $direction]
         if {$size eq "" || ![fits $inst [$db findMaster $size]]} continue
