@@ -383,44 +383,52 @@ dict for {root_name members} $groups {
     set best_worst $worst
     set chain [feed_chain $root]
 
-    # a buffer of the group tree taken out, with the buffer ahead of it at
-    # each size; the first feeder stays, since its input is a register tree
-    # net
-    foreach inst [lrange $chain 0 end-1] {
-      set bypassed [bypass $inst]
-      set driver [driver_of [lindex $bypassed 0]]
-      set master [$driver getMaster]
-      foreach size [concat [list [$master getName]] $eco_tree_sizes] {
-        if {[lsearch -exact $eco_tree_sizes [$master getName]] < 0 && $size ne [$master getName]} continue
-        if {$driver eq [lindex $chain end] && $size ne [$master getName]} continue
-        if {![fits $driver [$db findMaster $size]]} continue
-        $driver swapMaster [$db findMaster $size]
-        set trial [worst_shift [group_shifts $members]]
-        if {$trial < $best_worst} {
-          set best [list remove $inst $driver $size]
-          set best_worst $trial
+    # A feeder is taken out only where no local step helps, because the
+    # estimate reads the longer wire that it leaves slower than extraction.
+    foreach phase {local feeder} {
+      # a buffer of the group tree taken out, with the buffer ahead of it at
+      # each size; the first feeder stays, since its input is a register tree
+      # net
+      foreach inst [lrange $chain 0 end-1] {
+        set feeder [string match *_feed* [$inst getName]]
+        if {$feeder != ($phase eq "feeder")} continue
+        set bypassed [bypass $inst]
+        set driver [driver_of [lindex $bypassed 0]]
+        set master [$driver getMaster]
+        foreach size [concat [list [$master getName]] $eco_tree_sizes] {
+          if {[lsearch -exact $eco_tree_sizes [$master getName]] < 0 && $size ne [$master getName]} continue
+          if {$driver eq [lindex $chain end] && $size ne [$master getName]} continue
+          if {![fits $driver [$db findMaster $size]]} continue
+          $driver swapMaster [$db findMaster $size]
+          set trial [worst_shift [group_shifts $members]]
+          if {$trial < $best_worst} {
+            set best [list remove $inst $driver $size]
+            set best_worst $trial
+          }
         }
+        $driver swapMaster $master
+        restore $bypassed
       }
-      $driver swapMaster $master
-      restore $bypassed
-    }
 
-    # A buffer one size up or down. The first feeder keeps its size, since
-    # its input loads a register tree net, whose registers set the port
-    # budgets.
-    foreach inst [lrange $chain 0 end-1] {
-      foreach direction {1 -1} {
-        set size [resized $inst $direction]
-        if {$size eq "" || ![fits $inst [$db findMaster $size]]} continue
-        set master [$inst getMaster]
-        $inst swapMaster [$db findMaster $size]
-        set trial [worst_shift [group_shifts $members]]
-        $inst swapMaster $master
-        if {$trial < $best_worst} {
-          set best [list resize $inst $size]
-          set best_worst $trial
+      # A buffer one size up or down. The first feeder keeps its size, since
+      # its input loads a register tree net, whose registers set the port
+      # budgets.
+      foreach inst [lrange $chain 0 end-1] {
+        if {$phase eq "feeder"} break
+        foreach direction {1 -1} {
+          set size [resized $inst $direction]
+          if {$size eq "" || ![fits $inst [$db findMaster $size]]} continue
+          set master [$inst getMaster]
+          $inst swapMaster [$db findMaster $size]
+          set trial [worst_shift [group_shifts $members]]
+          $inst swapMaster $master
+          if {$trial < $best_worst} {
+            set best [list resize $inst $size]
+            set best_worst $trial
+          }
         }
       }
+      if {$best ne "" && $worst - $best_worst >= 0.5} break
     }
 
     if {$best eq "" || $worst - $best_worst < 0.5} break
@@ -480,6 +488,9 @@ foreach name [dict keys $lost_pins] {
   foreach bterm [$old getBTerms] {
     $bterm disconnect
     $bterm connect $net
+  }
+  if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule [[[ord::get_db] getTech] findNonDefaultRule $eco_signal_rule]
   }
   odb::dbNet_destroy $old
   dict unset lost_pins $name

@@ -11,6 +11,11 @@ set eco_filler_prefix FILLER_eco2_
 set eco_gate_offset 1.5
 set eco_gate_shares {0.2 0.4 0.6}
 
+# Signal nets that the gates join are routed again with double spacing, so
+# that their new wires beside the macro pins do not couple into the register
+# clock nets there and move the port registers.
+set eco_signal_rule long_net_spacing
+
 # Every macro keeps the clock arrival of release 1.1 within this much at SS
 # and FF, by the placement estimate, which leaves room under the 8 ps allowed for the
 # difference between the estimate and the extracted layout.
