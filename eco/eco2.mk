@@ -114,3 +114,57 @@ eco2-macro-clocks:
 	  MACRO_CLOCK_OUT=build/checks_$(ECO)/macro_clocks
 	$(MAKE) --no-print-directory macro-clocks BUILD=$(ECO2_BUILD) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
 	  MACRO_CLOCK_OUT=build/checks_$(ECO2)/macro_clocks MACRO_CLOCK_REFERENCE=build/checks_$(ECO)/macro_clocks
+
+# Each fault of tests/cases goes into a copy of the change's sources, and one
+# testbench run on that copy must stop on the assertion given here and name
+# no other. The copy without a fault must pass the same run. The sign-off
+# bench group runs them from a configuration of its own.
+ECO2_FAULT_BUILD := build/eco2_faults
+ECO2_FAULT_CONFIG := tests/cases/eco2_faults.toml
+ECO2_ASSERTIONS := a_clock_follows_enable a_read_bank_enabled a_word_with_valid
+
+# fault, run, assertion
+ECO2_FAULTS := none:workload: \
+  gate_open:workload:a_clock_follows_enable \
+  late_gather:workload:a_read_bank_enabled \
+  late_drain:workload:a_word_with_valid
+
+.PHONY: check-eco2-faults
+check-eco2-faults: $(ECO2_SRC)/patched
+	@failed=""; \
+	for entry in $(ECO2_FAULTS); do \
+	  IFS=: read -r fault run expected <<< "$$entry"; \
+	  copy=$(ECO2_FAULT_BUILD)/$$fault; \
+	  out=build/signoff/eco2_fault_$$fault; \
+	  rm -rf $$copy $$out; \
+	  mkdir -p $$copy; \
+	  cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $$copy/; \
+	  if [ $$fault != none ] && ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$copy \
+	      < tests/cases/eco2_$$fault.patch > $$copy/patch.log 2>&1; then \
+	    echo "$$fault: FAIL the patch does not apply"; failed="$$failed $$fault"; continue; \
+	  fi; \
+	  $(PYTHON) scripts/design_copy.py eco/$(ECO2)/design.json $(ECO2_SRC) $$copy --run +test=$$run > $$copy/design.json; \
+	  start=$$SECONDS; \
+	  status=0; \
+	  signoff run $(ECO2_FAULT_CONFIG) -D fault=$$fault --only design,bench --out $$out > $$copy/signoff.log 2>&1 || status=$$?; \
+	  seconds=$$((SECONDS - start)); \
+	  log=$$out/bench/run.test=$$run.log; \
+	  fired=$$(for name in $(ECO2_ASSERTIONS); do grep -qw $$name $$log 2>/dev/null && echo $$name || true; done | xargs); \
+	  if [ $$fault = none ]; then \
+	    if [ $$status -eq 0 ] && [ -z "$$fired" ]; then \
+	      echo "$$fault: passes the $$run run in $$seconds s"; \
+	    else \
+	      echo "$$fault: FAIL the sources without a fault fail the $$run run (exit $$status, assertions: $${fired:-none})"; \
+	      tail -4 $$copy/signoff.log; failed="$$failed $$fault"; \
+	    fi; \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "$$fault: FAIL the $$run run passes"; failed="$$failed $$fault"; \
+	  elif [ "$$fired" = "$$expected" ]; then \
+	    echo "$$fault: fails the $$run run on $$expected in $$seconds s"; \
+	    grep -m1 -w $$expected $$log | sed 's/^/  /'; \
+	  else \
+	    echo "$$fault: FAIL the $$run run fails on $${fired:-no assertion}, where $$expected must fail (exit $$status)"; \
+	    tail -4 $$copy/signoff.log; failed="$$failed $$fault"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.2 faults not caught as planned:$$failed"; exit 1; fi
