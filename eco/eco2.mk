@@ -126,6 +126,7 @@ ECO2_ASSERTIONS := a_clock_follows_enable a_read_bank_enabled a_word_with_valid
 # fault, run, assertion
 ECO2_FAULTS := none:workload: \
   gate_open:workload:a_clock_follows_enable \
+  test_inverted:workload:a_clock_follows_enable \
   late_gather:workload:a_read_bank_enabled \
   late_drain:workload:a_word_with_valid
 
