@@ -376,7 +376,10 @@ Failure cases
 -------------
 
 ``make check-cases`` runs each check on a bad input, made from the files in
-``tests/cases`` or by the script there, and fails if any check passes it.
+``tests/cases`` or by the script there, and fails if any check passes it. It
+also runs ``make check-eco2-faults``, which shows each RTL assertion of
+release 1.2 failing on a fault of its own (Verification, Release 1.2
+assertions).
 
 .. list-table::
    :header-rows: 1

@@ -548,12 +548,109 @@ branches (392 of 396). The four branches left are those of release 1.1, and
 every branch of the new checks is reached. The four-state reset check passes
 on the patched RTL.
 
-Sign-off's mutant check on the patched RTL catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic. It simulates the RTL without its
-assertions, and two of its survivors only keep a macro clock running in
-cycles without an access, which no port shows. One inverts the test enable
-at a strip macro's gate, and ``a_clock_follows_enable`` fails on that change
-in the workload, core reset and random runs. The other holds the enable of
-strip macro 14 at 1, so that the macro and its gate see the same enable in
-every cycle. That one only costs power, and no check here finds it. The
-third survivor is the issue-column mutant of ``coord_gen`` of release 1.1.
+Sign-off's mutant check on the patched RTL, run as ``signoff run
+signoff/reproj_eco2.toml --only lock,design,bench,coverage,mutants``, catches
+28 of 30 mutants over all modules and 19 of 20 in control logic. One more
+drawn mutant was proved equivalent and replaced. The coverage figures above
+are those of the same run. The check simulates the RTL without its
+assertions, so a mutant that only an assertion can see survives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - seen by
+   * - 9
+     - the enable of strip macro 14 held at 1 (``read_enable[m] ||
+       write_here`` in ``strip_buffer``)
+     - no check. The macro and its gate see the same enable, so the macro
+       reads in every cycle, and the gather selects none of the extra words.
+   * - 16
+     - the test enable inverted at the gate of strip macro 1
+     - ``a_clock_follows_enable``, in the fault run of
+       ``eco2_test_inverted.patch`` below
+   * - 102
+     - the issue-column constant of ``coord_gen``
+     - no check, because the mutant is equivalent (see Runs)
+
+Survivors 9 and 16 keep a macro clock running in cycles without an access.
+The macro model then gives unknown data, which no unit selects, so no
+port-level test can catch either of them. They only cost power. Survivor 16
+is caught by ``a_clock_follows_enable``, but survivor 9 is caught by no check
+of the project and stays a weakness of the release 1.2 verification.
+
+Fault runs
+~~~~~~~~~~
+
+Each assertion has been seen to fail on a copy of the patched RTL that breaks
+its rule. ``make check-eco2-faults``, which ``make check-cases`` also runs,
+applies each fault patch of ``tests/cases`` to its own copy of the change's
+sources. It then runs sign-off's design and bench groups on the copy with the
+workload run alone, from the configuration ``tests/cases/eco2_faults.toml``
+and a design description that ``scripts/design_copy.py`` writes for the copy.
+The target fails when a faulty copy passes, when its run stops on another
+assertion or on none, when a patch does not apply, and when the copy without
+a fault fails the same run.
+
+A run stops at the first failed assertion. The figures below are from one
+run of the target, and the counts of failures and testbench errors are from
+the same simulations repeated with that stop lifted
+(``+verilator+error+limit``). No repeated run named a second assertion. The
+time is that of the whole sign-off run, including the bench build, and the
+target took 3 minutes 15 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault patch
+     - change
+     - assertion that fails
+     - testbench without the assertions
+     - time (s)
+   * - ``eco2_gate_open.patch``
+     - the gate of strip macro 14 enabled in every cycle, with ``ce_in``
+       unchanged
+     - ``a_clock_follows_enable`` in ``g_bank[14]``, from 0 ns on in every
+       cycle without an access (201,961 failures)
+     - passes
+     - 38
+   * - ``eco2_test_inverted.patch``
+     - the test enable of the gate of strip macro 1 inverted (survivor 16)
+     - ``a_clock_follows_enable`` in ``g_bank[1]``, from 0 ns on in every
+       cycle without an access (199,450 failures)
+     - passes
+     - 38
+   * - ``eco2_late_gather.patch``
+     - the gather's selects, weights and window register one stage later,
+       so the strip data is taken one cycle after its read
+     - ``a_read_bank_enabled`` in ``g_check[0]`` at 19.893 us, the end of
+       display row 0 (248 failures)
+     - fails, 95,972 errors from 17.969 us on
+     - 38
+   * - ``eco2_late_drain.patch``
+     - the drain's head and next words loaded one cycle after
+       ``read_valid``, with the extra cycle counted in its read room
+     - ``a_word_with_valid`` at 5.417 us (23,324 failures)
+     - fails, 91,834 errors from display row 2 (25.702 us) on
+     - 38
+   * - none
+     - the patched sources
+     - none
+     - passes
+     - 40
+
+The open gates fail from 0 ns because Verilator starts the enable registers
+at random values, and the check skips only unknown enables. After the reset
+they fail in every cycle in which the macro is idle.
+
+Neither late read can be made without changing what the ports show. The
+gather reads the same macros for one sample after another, so by the cycle of
+a late read the next access has replaced the data. Its window register also
+lies at a fixed distance from the line start, and every row then leaves one
+cycle late. In the staging FIFO the bank select moves to the other bank in
+the cycle after ``read_valid``, so a late load takes that bank's last word.
+The testbench therefore fails on both faults, and on the late gather it fails
+first. The assertions still name the fault. ``a_read_bank_enabled`` fails at
+the end of the first row, where a macro that was read stays idle in the next
+cycle, and ``a_word_with_valid`` fails 20 us before the first wrong pixel.
