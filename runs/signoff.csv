@@ -29,3 +29,18 @@ reproj_eco1,setup_slack_ns,0.037915
 reproj_eco1,synth_cells,39484
 reproj_eco1,timed_endpoints,33913
 reproj_eco1,wire_length_um,438415
+reproj_eco2,bench_line_latency_cycles,16
+reproj_eco2,bench_row_span_cycles,2048
+reproj_eco2,cell_area_um2,7172.47
+reproj_eco2,core_area_um2,148031
+reproj_eco2,die_area_um2,149710
+reproj_eco2,excepted_endpoints,5438
+reproj_eco2,exceptions,10
+reproj_eco2,hold_slack_ns,0.011045
+reproj_eco2,max_delays_ns,5.943
+reproj_eco2,period_ns,0.943
+reproj_eco2,power_mw,44.2098
+reproj_eco2,setup_slack_ns,0.037915
+reproj_eco2,synth_cells,40678
+reproj_eco2,timed_endpoints,33957
+reproj_eco2,wire_length_um,439090
