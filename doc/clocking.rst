@@ -312,96 +312,69 @@ macro's clock arrival behind the macro trees of Macro clocks.
 
 The layout stage of the change (``flow/eco2.tcl``) puts each gate in the
 place of the leaf buffer that drove its macro's clock pin. With the gates in
-and the group trees as they were, the macros arrived from 2.4 ps earlier to
-9.5 ps later than in release 1.1 at SS and FF, by the placement estimate. The stage then
-trims each group tree one step at a time. A step takes out one buffer of
-the group tree or sizes one a step up or down, and the step that leaves the
-group's worst macro nearest its release 1.1 arrival at SS and FF is kept.
-The stage stops when every macro of the group is within 4 ps, or when no
-step gains 0.5 ps. Every macro ended within 5.6 ps of its release 1.1
-arrival by that estimate.
+and the group trees as they were, the macros arrived from 2.2 ps earlier to
+9.5 ps later than in release 1.1 at SS, by the placement estimate. The stage
+then trims each group tree one step at a time. A step takes out the root or
+a delay buffer, or sizes one buffer a step up or down, and the step that
+leaves the group's worst macro nearest its release 1.1 arrival at SS and FF
+is kept. A feeder is taken out only where no such step helps, because the
+estimate reads the longer wire that it leaves slower than extraction does.
+The first feeder keeps its size, because its input loads a register tree
+net, and a buffer is sized up only where the larger cell fits in its
+place. The stage stops when every macro of the group is within 4 ps, or
+when no step gains 0.5 ps.
 
-The feeders stand 90 um apart, a spacing chosen for the tree stage. Over
-the feed distances of these groups a chain with one feeder less is a few
-picoseconds faster, which is about what the gates add, so one feeder out
-brings the group back to its release 1.1 arrival. The stage took one feeder
-out of the north-west, north-east and south-east chains. The staging pair
-lost its root instead, and its feeder now drives both gates.
+The north-east half is fed from the ``clk`` port and its root has no room
+for a larger cell. Its feeders stand 90 um apart, a spacing chosen for the
+tree stage, and with one of the five taken out the chain is a few
+picoseconds faster, which is about what the gates add.
 
 Each gate is first put beside its macro's clock pin, off the macro's halo.
 The rows there hold the macro's own address and control registers and the
 hold buffers on its inputs, which the frozen placement keeps in place, and
-the legalizer found no free site nearer on the routed layout. It moved 20
-gates by 594 um in all, at most 33.6 um, onto the sites that the leaf
-buffers had left, and each of these gates stands within 4.1 um of the
-buffer that it replaces. The gates of strip banks 0 and 10 were then moved
-toward their group root, because their macros came out of step with the
-rest of the group, and each macro came to within 0.7 ps of its group's
-median.
+the legalizer found no free site nearer. It put 20 gates on the sites that
+the leaf buffers had left, about 30 um from the pins. The gates of strip
+banks 0 and 10 were then moved 66 and 56 um toward their group root,
+because their macros came out of step with the rest of the group.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - change to the group tree
-     - gate moved toward the root
-     - lead change at SS (ps)
-     - lead change at TT (ps)
-     - lead change at FF (ps)
+     - lead change at SS / TT / FF (ps)
      - largest clock-pin slew, release 1.1 and 1.2 (ps)
    * - staging pair
-     - root (BUFx12f) and both leaf buffers removed,
-       ``macro_clock_staging_feed0`` from BUFx12f to BUFx6f
-     - none
-     - +1.3 to +1.8
-     - +2.7 to +3.2
-     - +2.8 to +3.3
-     - 21.4 and 33.7
+     - both leaf buffers removed
+     - -4.1 to -3.7 / -1.2 to -0.7 / +0.5 to +1.0
+     - 21.4 and 32.7
    * - north, west half
-     - five leaf buffers and ``macro_clock_north_west_feed1`` removed,
-       ``macro_clock_north_west_feed0`` from BUFx12f to BUFx16f
-     - bank 0, by 65.6 um, to 0.5 ps from the group's median
-     - -1.3 to +3.8
-     - -2.2 to +2.9
-     - -3.3 to +1.6
-     - 37.0 and 52.6
+     - five leaf buffers removed, root from BUFx12f to BUFx16f
+     - -4.1 to +2.1 / -2.6 to +3.7 / -2.5 to +3.5
+     - 37.0 and 52.5
    * - north, east half
      - five leaf buffers and ``macro_clock_north_east_feed2`` removed
-     - none
-     - +0.3 to +5.3
-     - +0.8 to +5.5
-     - +0.6 to +5.0
+     - +1.5 to +6.3 / +2.0 to +6.5 / +1.9 to +6.1
      - 37.4 and 49.0
    * - south, west half
      - five leaf buffers removed, root from BUFx12f to BUFx16f
-     - bank 10, by 55.5 um, to 0.7 ps from the group's median
-     - -2.1 to +1.4
-     - -1.0 to +2.6
-     - -1.1 to +2.1
+     - -0.6 to +2.8 / +0.2 to +3.8 / +0.1 to +3.3
      - 37.8 and 50.9
    * - south, east half
-     - five leaf buffers and ``macro_clock_south_east_feed1`` removed,
-       ``macro_clock_south_east_feed0`` from BUFx12f to BUFx24
-     - none
-     - -2.5 to +0.5
-     - -0.9 to +2.4
-     - -1.0 to +2.6
-     - 40.3 and 48.9
+     - five leaf buffers removed, ``macro_clock_south_east_feed1`` from
+       BUFx12f to BUFx16f, ``macro_clock_south_east_delay1`` from BUFx4 to
+       BUFx6f
+     - -2.0 to +1.2 / +0.5 to +4.0 / +0.7 to +4.5
+     - 40.3 and 48.8
 
-The changes to the trees and the gate moves come from the layout stage
-report of release 1.2 and its log. The leads and slews come from the macro
-clock check (Project checks, Macro clocks) on sign-off's extraction of the
-release 1.1 layout and of a trial build of release 1.2 (trial2), compared
-by ``scripts/macro_clocks.py``. That build has the same cells, placement
-and stage report as the release 1.2 layout, and its router took other paths
-on 15 nets, among them the root nets of the two north groups. A positive
-change is a larger lead. Every change lies within the 8 ps that the check
-allows (-3.3 to +5.5 ps), and every slew is under the 60 ps limit. The
-largest slews are at SS. At TT the strip macros see 35.9 to 42.5 ps, more
-than the 24 ps of a gate right beside its pin, and most gates drive about
-30 um of wire to their pins. The macro views are typical-only, so every lead here is an
-estimate. The measurement on the change's own sign-off run is to be
-recorded in the run record Macro clock gates.
+The tree changes come from the layout stage report of release 1.2. The
+leads and slews are those of ``make eco2-macro-clocks`` in the whole run of
+``make signoff`` recorded in Macro clock gates, on sign-off's extraction of
+both layouts. A positive change is a larger lead, that is, an earlier macro
+clock. Every change lies within the 8 ps that the check allows, and every
+slew is under the 60 ps limit. Most gates drive about 30 um of wire to their
+pins, so the slews are above the 24 ps of a gate right beside its pin. The
+macro views are typical-only, so every lead here is an estimate.
 
 The gates keep to the clocking rules of the specification (Reprojection
 engine, Resets, and Clocks, test and power) as follows.

@@ -282,8 +282,8 @@ rows that name that record give none of its figures.
      - Project checks, Macro clocks (``make eco2-macro-clocks``), which
        holds every clock-pin slew under 60 ps and every lead within 8 ps of
        release 1.1 at SS, TT and FF, on both sign-off runs, in the run record
-       Macro clock gates. A trial build gave at most 52.6 ps and -3.3 to +5.5 ps
-       (Clock trees, Macro clock gates from release 1.2).
+       Macro clock gates: at most 52.5 ps and -4.1 to +6.5 ps (Clock trees,
+       Macro clock gates from release 1.2).
    * - The macro allowance counted twice. Sign-off's power already includes
        the allowance that the limits add for each macro. Of the 100.26 mW
        that sign-off gives release 1.1 in a clean build of Sixth full pass,
@@ -298,8 +298,8 @@ rows that name that record give none of its figures.
        allowance, the clock tree, the clock gates and the other logic, and
        fails when the parts do not add up to sign-off's figure.
      - sign-off's power against the 50 mW goal, with the split, in the run
-       record Macro clock gates. On release 1.1 the split adds up to
-       sign-off's figure.
+       record Macro clock gates: 44.21 mW, of which 10.09 mW the views' own
+       and 25.60 mW the allowance once.
    * - The bench cannot reach inside the design. A gated macro keeps its
        last read data, where the macro model gives unknown data in every
        cycle without ``ce_in``, so a unit that used a macro's data one cycle
@@ -311,8 +311,8 @@ rows that name that record give none of its figures.
        ``a_word_with_valid``). Sign-off's bench runs and the four-state reset
        check evaluate them (Verification, Release 1.2 assertions).
      - the fault patches in ``tests/cases``, one for each assertion, each of
-       which must fail on its assertion, in the run record Macro clock
-       gates. The mutant that inverts a strip gate's test enable fails
+       which must fail on its assertion (``make check-eco2-faults``,
+       Verification, Release 1.2 assertions). The mutant that inverts a strip gate's test enable fails
        ``a_clock_follows_enable`` in the workload, core reset and random
        runs. A gate held open only costs power, and no check finds it.
    * - Hold at the macro inputs. A macro clock that comes later takes hold
@@ -324,6 +324,6 @@ rows that name that record give none of its figures.
        repaired in both modes to the routed block's 8 ps margin after the
        change, and the change keeps the 8 ps hold goal of release 1.1.
      - sign-off timing of the change in both modes against the 8 ps goal, in
-       the run record Macro clock gates. On its own extraction the layout
-       stage reports 11.8 ps for the block and 14.9 ps at the macro
-       inputs.
+       the run record Macro clock gates: hold +11.0 ps, as in release 1.1.
+       On its own extraction the layout stage reports 11.0 ps for the block
+       and 15.2 ps at the macro inputs.
