@@ -6,14 +6,20 @@ of them, one per eye, and each has its own camera stream, pose port, ring and
 compositor port. The block is timed at SS (0.63 V, 100 C) for setup, at FF
 (0.77 V, 0 C) for hold and at TT (0.70 V, 25 C) for power.
 
-Release 1.1 is the block with the column clamp (Arithmetic, Column clamp
-from release 1.1), made as an engineering change on the routed layout of the
-frozen design. Figures in these notes come from the changed layout and its
-whole sign-off run (run record Column clamp ECO) and from the hand-off views
-built on it, unless a row names another source. The frozen layout that the
+Release 1.2 is release 1.1 with a clock gate in front of every SRAM macro
+(Clock trees, Macro clock gates from release 1.2), made as a second
+engineering change on the routed layout of release 1.1. Release 1.1 is the
+block with the column clamp (Arithmetic, Column clamp from release 1.1),
+made as an engineering change on the routed layout of the frozen design.
+The ports, pins, outline, register trees and port budgets of release 1.2
+are those of release 1.1. Figures in these notes come from the layout of
+release 1.1 and its whole sign-off run (run record Column clamp ECO) and
+from the hand-off views built on it, unless a row or paragraph names release
+1.2, whose figures come from its whole sign-off run (run record Macro clock
+gates) and its views. The frozen layout that the
 change starts from is recorded in Sixth full pass. The RTL of the frozen
 design is that of commit c70a58f, and the change's RTL is that commit with
-the patch ``eco/eco1/rtl.patch``.
+the patch ``eco/eco1/rtl.patch``. Release 1.2 adds ``eco/eco2/rtl.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +32,8 @@ the patch ``eco/eco1/rtl.patch``.
      - 03f2c76 for the frozen layout, 5c8f030 for the change (Sixth full pass, Column clamp ECO)
    * - release 1.1
      - b7c2493 (Release 1.1)
+   * - release 1.2 and its views
+     - 1e1eaa7 (Release 1.2), layouts built at b24b6ca (Macro clock gates)
    * - release 1.0, the frozen design alone
      - 29f4a9d (Release 1.0)
 
@@ -157,7 +165,10 @@ lead moves with the register tree from one layout to the next. These are
 estimates on the typical-only macro views and on
 estimated wires. Because the sign-off output holds no arrival at the
 macro clock pins, the project measures them itself on the routed layout with
-sign-off's extraction, at SS, TT and FF (Project checks, Macro clocks).
+sign-off's extraction, at SS, TT and FF (Project checks, Macro clocks). In
+release 1.2 each macro clock passes through a gate of its own, and every
+macro keeps its release 1.1 lead within 8 ps at the three corners (run
+record Macro clock gates).
 
 The timing views also carry a minimum and a maximum clock tree path for each
 clock pin. These are the timing model's own figures, not the register
@@ -174,7 +185,7 @@ mean as the reference (``-reference_pin``). Sign-off also holds every port
 register within 5% of the period of the mean (47.2 ps for ``clk`` in
 ``func``). On the layout of release 1.1 the farthest one was
 13.2 ps away in ``func`` and 23.5 ps in ``shift``, where the registers of the
-scan ports count as well.
+scan ports count as well, and on that of release 1.2 13.8 ps and 23.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -363,21 +374,31 @@ the nearest ``VSS`` strap in x.
 
 Sign-off measured the following on the sustained workload run at TT. Both
 the power and the drop rest on the typical-only SRAM views and are
-estimates. The macros account for 91.3 mW of the power as their views give
-it, far more than the 1.2 mW and 0.8 mW per macro that the specification
-assumes, so the drop is higher than those figures would make it.
+estimates. Sign-off adds the specification's 1.2 mW for each 2048x39 macro
+and 0.8 mW for each 256x128 macro (25.6 mW in all) to what the macros' own
+views give. In release 1.1 the views gave 65.7 mW, nearly all of it the
+energy of every clock edge at the macro clock pins. Release 1.2 clocks a
+macro only in the cycles in which it is accessed, and its views give
+10.1 mW, of which 2.8 mW is leakage.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.1
+     - release 1.2
    * - power at TT, ``func``, workload run
      - 100.3 mW
+     - 44.2 mW
+   * - of which the macros' views and their allowance
+     - 65.7 and 25.6 mW
+     - 10.1 and 25.6 mW
    * - static IR drop on ``VDD``, fed at the bumps
      - 0.68% (4.76 mV)
+     - 0.50% (3.51 mV)
    * - static IR drop on ``VSS``, fed at the bumps
      - 1.20% (8.41 mV)
+     - 0.67% (4.68 mV)
 
 The drop inside the block is taken from ideal supplies at the bump points.
 The chip's own drop up to those points adds to it, so the chip must hold the
@@ -446,7 +467,10 @@ eco-handoff``). They record ``5c8f030ccd71-dirty`` and the layout SHA-256
 ``12db0438…``, made in the clone of Sixth full pass after the sign-off runs
 had written their figures into ``runs/signoff.csv``. The frozen layout's
 views under ``build/reproj/handoff`` record the layout SHA-256
-``aef5c47f…``.
+``aef5c47f…``. The views of release 1.2 are those of its layout under
+``build/eco2/handoff`` (``make eco2-handoff``). They record commit
+``1e1eaa7372a3`` and the layout SHA-256 ``6ca940cc…``, made in the clone of
+Macro clock gates after the runs' figures had been committed.
 
 Timing views
 ~~~~~~~~~~~~
@@ -516,10 +540,87 @@ the latency accounts for 15 ps of it at SS and 9 ps at FF. The remainder,
 ``comp_pixel`` output setup at SS. The view must be judged against the
 flat block, which shares its reference.
 
+On the views of release 1.2 the comparison was run again (``make
+handoff-compare BUILD=build/eco2 SIGNOFF_OUT=build/signoff/reproj_eco2``),
+with budgets counted from 308.4 ps at SS and 197.9 ps at FF. Slack is in
+ps, and the worst port of each group is shown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - check
+     - corner
+     - flat block, chip level
+     - view, chip level
+   * - ``isp_*``
+     - setup
+     - SS
+     - 296.8
+     - 300.9
+   * - ``pose_*`` inputs
+     - setup
+     - SS
+     - 164.1
+     - 167.5
+   * - ``pose_ready``
+     - setup
+     - SS
+     - 239.0
+     - 232.9
+   * - ``comp_line_start``
+     - setup
+     - SS
+     - 130.1
+     - 134.2
+   * - ``comp_frame_start``
+     - setup
+     - SS
+     - 128.1
+     - 127.8
+   * - ``comp_pixel``
+     - setup
+     - SS
+     - 145.0
+     - 139.4
+   * - ``isp_*``
+     - hold
+     - FF
+     - 29.4
+     - 25.6
+   * - ``pose_*`` inputs
+     - hold
+     - FF
+     - 32.4
+     - 29.0
+   * - ``pose_ready``
+     - hold
+     - FF
+     - 89.3
+     - 92.1
+   * - ``comp_line_start``
+     - hold
+     - FF
+     - 32.7
+     - 29.0
+   * - ``comp_frame_start``
+     - hold
+     - FF
+     - 32.7
+     - 32.3
+   * - ``comp_pixel``
+     - hold
+     - FF
+     - 26.0
+     - 28.9
+
+The views agree with the flat block within 6.1 ps on every port group. The
+sign-off column of the table below was not made for release 1.2.
+
 The comparison below was run on the views of Fifth full pass (``final.def``
 SHA-256 ``c4ea9007…``) against the sign-off output of that run. It was not
-run again on the layout of release 1.1, so its figures describe the method
-and the size of the difference, not the present views. Slack and arrival
+run on the layout of release 1.1, so its figures describe the method and
+the size of the difference between sign-off and the chip level. Slack and arrival
 are in ps, and the worst port of each group is shown. The sign-off column
 gives the worst clocked path of each group. The ``rst_n`` path to
 ``pose_ready`` (235.6 ps at SS) is a reset bound, not a port budget, and is
