@@ -319,7 +319,27 @@ its own sign-off extraction, every corner took about 4 s:
      - 21.3 to 39.9
      - 13.1 to 34.7
 
+   * - release 1.2
+     - SS
+     - 245.1 to 267.6
+     - 46.2 to 69.0
+     - 32.3 to 52.5
+   * - release 1.2
+     - TT
+     - 188.8 to 209.5
+     - 28.9 to 51.1
+     - 21.5 to 42.5
+   * - release 1.2
+     - FF
+     - 155.8 to 178.4
+     - 18.8 to 44.4
+     - 15.8 to 37.7
+
 Against the frozen layout, release 1.1 moves no lead by more than 0.5 ps.
+Against release 1.1, release 1.2 moves the leads by -4.1 to +6.5 ps, within
+the 8 ps allowed, and its largest pin slew is 52.5 ps (run record Macro
+clock gates). The release 1.2 rows come from the run of ``make signoff``
+recorded there.
 The lead shrinks with the clock insertion at the faster corners. Only at SS
 is it near the macros' 50 ps hold, and at TT and FF the paths themselves
 make up the rest, as sign-off's hold timing shows. On the frozen layout
@@ -329,48 +349,58 @@ the 6,484 ``clk`` registers within 0.13 ps at every corner.
 Results
 -------
 
-On the frozen layout and on the changed layout of Sixth full pass and Column
-clamp ECO, each with the output of its whole sign-off run, all made by
-``make signoff`` in a clean clone:
+On the frozen layout and the layouts of release 1.1 and 1.2, each with the
+output of its whole sign-off run, all made by ``make signoff`` in a clean
+clone (run record Macro clock gates; the first two columns are those of
+Sixth full pass and Column clamp ECO again):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - frozen layout
-     - changed layout
+     - release 1.1
+     - release 1.2
    * - scan
      - pass: 1,080 flops on each of the six ``clk`` chains and 672 on each of
        the two ``ring_clk`` chains, none inverting; the 8 synchronizer flops
        off them; every chain shifts without error
      - pass, the same chains
+     - pass, the same chains
    * - SLVT
      - pass, 1.37% of the logic cells
      - pass, 1.42%
+     - pass, 1.42%
    * - barred cells
+     - pass
      - pass
      - pass
    * - clock cells
      - pass: ``clk`` 392 nets and 6,506 clock pins, ``ring_clk`` 95 nets and
        1,348 clock pins, all driven by listed cells
      - pass
+     - pass: ``clk`` 391 nets and 6,506 clock pins
    * - outline
      - pass: die 339.552 x 440.904 um, core aspect 1.300, utilization 52.5%
        (53.0% with taps)
+     - pass, the same
      - pass, the same
    * - margins
      - pass: worst loss 97.4 ps (placement), 55.6 ps (tree), 17.2 ps
        (route); medians 21.4, 5.6 and -7.2 ps
      - pass: worst loss 23.5 ps in the change's placement round, median
        -0.3 ps
+     - pass: worst loss 3.7 ps in the change's placement round, median -0.4 ps
    * - RC
      - fail: median capacitance error +9.3% over 4,098 nets (pass); 4 of the
        worst 1,000 endpoints differ by more than 37.7 ps, +51.2 ps at
        ``u_gather.top_left[20]``
      - fail: +9.3% (pass); 4 endpoints, +52.4 ps at the same register
+     - fail: +9.5% (pass); 3 endpoints, +52.4 ps at the same register
    * - four-state reset
      - pass, 510 samples, none unknown
      - pass on the patched RTL, 510 samples
+     - pass on both patches' RTL, 510 samples
 
 Failure cases
 -------------
