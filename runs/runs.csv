@@ -36,3 +36,4 @@ signoff,sixth_full_pass,03f2c76,69.5,0,10.9,0,0,78370,47144
 signoff_eco,column_clamp_eco,5c8f030,37.9,0,11.0,0,0,78384,47296
 signoff_release,release_1_1,b7c2493,37.9,0,11.0,0,0,78384,47296
 signoff_eco2,macro_clock_gates,b24b6ca,37.9,0,11.0,0,0,,47295
+signoff_release,release_1_2,1e1eaa7,37.9,0,11.0,0,0,,47295
