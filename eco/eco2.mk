@@ -121,7 +121,7 @@ eco2-macro-clocks:
 # bench group runs them from a configuration of its own.
 ECO2_FAULT_BUILD := build/eco2_faults
 ECO2_FAULT_CONFIG := tests/cases/eco2_faults.toml
-ECO2_ASSERTIONS := a_clock_follows_enable a_read_bank_enabled a_word_with_valid
+ECO2_ASSERTIONS := a_clock_follows_enable a_read_bank_enabled a_enabled_bank_read a_word_with_valid
 
 # fault, run, assertion
 ECO2_FAULTS := none:workload: \

@@ -1,14 +1,15 @@
 --- a/rtl/gather.sv
 +++ b/rtl/gather.sv
-@@ -22,6 +22,7 @@
+@@ -22,6 +22,8 @@
    output logic [STRIP_ROWS-1:0]        read_enable,
    output logic [STRIP_ROWS-1:0][10:0]  read_address,
    input  logic [STRIP_ROWS-1:0][35:0]  read_data,
 +  input  logic [STRIP_ROWS-1:0]        bank_enable,
++  input  logic [STRIP_ROWS-1:0]        bank_write,
  
    // window register, E8
    output logic                         window_valid,
-@@ -75,6 +76,17 @@
+@@ -75,6 +77,26 @@
      right_odd_stage <= {right_odd_stage[0], right_odd};
    end
  
@@ -19,6 +20,15 @@
 +    always_ff @(posedge clk) begin
 +      if (valid_stage[1] && (top_stage[1][m / 2] || bottom_stage[1][m / 2])) begin
 +        a_read_bank_enabled : assert ($past(bank_enable[m]));
++      end
++    end
++
++    // The converse: a macro enabled at an edge without a write reads a word,
++    // and the gather must select that word in the next cycle. An enable held
++    // on without an access only costs power, and no port shows it.
++    always_ff @(posedge clk) begin
++      if (!core_reset && $past(bank_enable[m]) && !$past(bank_write[m])) begin
++        a_enabled_bank_read : assert (valid_stage[1] && (top_stage[1][m / 2] || bottom_stage[1][m / 2]));
 +      end
 +    end
 +  end
@@ -48,15 +58,16 @@
 +endmodule
 --- a/rtl/reproj.sv
 +++ b/rtl/reproj.sv
-@@ -105,6 +105,7 @@
+@@ -105,6 +105,8 @@
    logic [STRIP_ROWS-1:0]         read_enable;
    logic [STRIP_ROWS-1:0][10:0]   read_address;
    logic [STRIP_ROWS-1:0][35:0]   read_data;
 +  logic [STRIP_ROWS-1:0]         bank_enable;
++  logic [STRIP_ROWS-1:0]         bank_write;
    logic                          window_valid;
    logic                          window_border;
    logic [7:0]                    window_weight_x;
-@@ -298,6 +299,7 @@
+@@ -298,6 +300,7 @@
    staging_fifo u_staging (
      .clk        (clk),
      .core_reset (core_reset),
@@ -64,21 +75,23 @@
      .push       (stage_push),
      .push_word  (stage_word),
      .pop_ready  (pop_ready),
-@@ -341,7 +343,8 @@
+@@ -341,7 +344,9 @@
      .write_address (write_address),
      .even_pixel    (even_pixel),
      .odd_pixel     (odd_pixel),
 -    .read_data     (read_data)
 +    .read_data     (read_data),
-+    .bank_enable   (bank_enable)
++    .bank_enable   (bank_enable),
++    .bank_write    (bank_write)
    );
  
    // pose and slice setup
-@@ -487,6 +490,7 @@
+@@ -487,6 +492,8 @@
      .read_enable     (read_enable),
      .read_address    (read_address),
      .read_data       (read_data),
 +    .bank_enable     (bank_enable),
++    .bank_write      (bank_write),
      .window_valid    (window_valid),
      .window_border   (window_border),
      .window_weight_x (window_weight_x),
@@ -186,23 +199,25 @@
        .address    (address),
 --- a/rtl/strip_buffer.sv
 +++ b/rtl/strip_buffer.sv
-@@ -18,7 +18,10 @@
+@@ -18,7 +18,11 @@
    input  logic [35:0]                   odd_pixel,
  
    // read data after E7
 -  output logic [STRIP_ROWS-1:0][35:0]   read_data
 +  output logic [STRIP_ROWS-1:0][35:0]   read_data,
 +
-+  // macro enables, for the gather's read check
-+  output logic [STRIP_ROWS-1:0]         bank_enable
++  // macro enables and write enables, for the gather's read checks
++  output logic [STRIP_ROWS-1:0]         bank_enable,
++  output logic [STRIP_ROWS-1:0]         bank_write
  );
  
    logic        data_clk;
-@@ -63,8 +66,11 @@
+@@ -63,8 +67,12 @@
        address <= write ? write_address : read_address[m];
      end
  
 +    assign bank_enable[m] = enable;
++    assign bank_write[m] = write_enable;
 +
      sram_strip u_ram (
        .clk        (clk),
