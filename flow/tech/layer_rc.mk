@@ -4,7 +4,7 @@ LAYER_RC_LAYOUT ?= $(BUILD)/final.odb
 LAYER_RC_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 LAYER_RC_BUILD ?= $(BUILD)/layer_rc
 
-.PHONY: layer-rc
+.PHONY: layer-rc ndr-estimate
 
 layer-rc: $(TECH_BUILD)/prepared
 	@mkdir -p $(LAYER_RC_BUILD)
@@ -15,3 +15,21 @@ layer-rc: $(TECH_BUILD)/prepared
 	  || { cat $(LAYER_RC_BUILD)/fit.txt; exit 1; }
 	cat $(LAYER_RC_BUILD)/fit.txt
 	cp $(LAYER_RC_BUILD)/layer_rc.tcl flow/tech/layer_rc.tcl
+
+# Placement estimate of one double-spaced net with its rule, without a rule
+# and with a rule of twice the width, and after a buffer splits it, beside
+# its sign-off extraction. The default net carries address bit 7 to the
+# registers of strip banks 5, 7 and 9 in the layout of release 1.2, and
+# another layout needs a net of its own.
+NDR_LAYOUT ?= $(ECO2_BUILD)/final.odb
+NDR_SPEF ?= $(ECO2_SIGNOFF_OUT)/parasitics/SS.spef
+NDR_NET ?= net1226
+NDR_ESTIMATE_BUILD ?= build/ndr_estimate
+
+ndr-estimate: $(TECH_BUILD)/prepared
+	@mkdir -p $(NDR_ESTIMATE_BUILD)
+	@rm -f $(NDR_ESTIMATE_BUILD)/report.txt
+	NDR_LAYOUT=$(NDR_LAYOUT) NDR_SPEF=$(NDR_SPEF) NDR_NET='$(NDR_NET)' NDR_OUT=$(NDR_ESTIMATE_BUILD) \
+	  $(PNR) flow/tech/ndr_estimate.tcl > $(NDR_ESTIMATE_BUILD)/ndr_estimate.log 2>&1 \
+	  || { grep -v '^\[' $(NDR_ESTIMATE_BUILD)/ndr_estimate.log | tail -5; exit 1; }
+	cat $(NDR_ESTIMATE_BUILD)/report.txt
