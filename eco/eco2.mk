@@ -128,7 +128,8 @@ ECO2_FAULTS := none:workload: \
   gate_open:workload:a_clock_follows_enable \
   test_inverted:workload:a_clock_follows_enable \
   late_gather:workload:a_read_bank_enabled \
-  late_drain:workload:a_word_with_valid
+  late_drain:workload:a_word_with_valid \
+  enable_held:workload:a_enabled_bank_read
 
 .PHONY: check-eco2-faults
 check-eco2-faults: $(ECO2_SRC)/patched
