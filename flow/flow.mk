@@ -1,6 +1,6 @@
 -include tools/pnr_extra.mk
 PYTHON ?= python3
-LAYOUT_COMMON := flow/config.tcl $(wildcard tools/layout_options.tcl flow/tech/*.tcl flow/tech/*.txt)
+LAYOUT_COMMON := flow/config.tcl $(filter-out flow/tech/ndr_estimate.tcl,$(wildcard tools/layout_options.tcl flow/tech/*.tcl flow/tech/*.txt))
 LAYOUT_SDC := constraints/func.sdc constraints/resets.tcl constraints/crossings.tcl
 LAYOUT_MODES := $(LAYOUT_SDC) constraints/shift.sdc flow/shift_mode.tcl
 
