@@ -314,7 +314,23 @@ rows that name that record give none of its figures.
        which must fail on its assertion (``make check-eco2-faults``,
        Verification, Release 1.2 assertions). The mutant that inverts a strip gate's test enable fails
        ``a_clock_follows_enable`` in the workload, core reset and random
-       runs. A gate held open only costs power, and no check finds it.
+       runs.
+   * - A strip macro enabled in a cycle without an access. Sign-off's
+       mutant check leaves survivor 9, the enable register of strip macro 14
+       held at 1 outside reset. The macro and its gate then run in every
+       cycle, which costs power and shows at no port, and the mutant check
+       simulates without assertions.
+     - low
+     - ``a_enabled_bank_read`` in ``gather``, the converse of
+       ``a_read_bank_enabled``: a strip macro enabled without a write must
+       have its data selected by a valid sample in the next cycle. The strip
+       buffer brings its write enables out as ``bank_write``. Synthesis and
+       the layout are unchanged by it (Verification, Release 1.2
+       assertions).
+     - ``eco2_enable_held.patch`` in ``make check-eco2-faults``, which fails
+       on ``a_enabled_bank_read`` in ``g_check[14]`` from 147 ns on
+       (Verification, Release 1.2 assertions, Fault runs). The mutant still
+       counts as a survivor of sign-off's mutant check.
    * - Hold at the macro inputs. A macro clock that comes later takes hold
        from the macro's inputs, which have 15.1 ps on release 1.1 by the
        layout stage's timing, so up to 9.5 ps later could take them under

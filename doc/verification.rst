@@ -531,6 +531,13 @@ unknown start.
        enable high in the cycle before E7, so the data comes from its access
        at E7. The strip buffer brings its enables out as ``bank_enable`` for
        this check.
+   * - ``a_enabled_bank_read``
+     - ``gather``
+     - the converse: a strip macro enabled without a write in the cycle
+       before E7 has its data selected by a valid sample after E7, so no
+       macro is read without use. The strip buffer brings its write enables
+       out as ``bank_write`` for this check. Cycles in a core reset are not
+       checked.
    * - ``a_word_with_valid``
      - ``strip_drain``
      - the head or next word is loaded from ``read_word`` only with
@@ -542,18 +549,30 @@ end of the time step, because the gated edge follows the ``clk`` edge within
 the step. Synthesis drops the assertions. The netlist synthesized from the
 patched RTL is the same with and without them, cell for cell.
 
-On the patched RTL sign-off's bench check passes all twelve runs, and its
-coverage check reaches 100% of the lines (887 of 887) and 98.99% of the
-branches (392 of 396). The four branches left are those of release 1.1, and
-every branch of the new checks is reached. The four-state reset check passes
-on the patched RTL.
+``a_enabled_bank_read`` and the ``bank_write`` outputs that it reads were
+added after the release run. At commit 3318fef, synthesis of the patched RTL
+wrote a ``build/eco2/synth.v`` equal byte for byte to that of release 1.2
+(SHA-256 46ead0ff...), and the change's layout stage, run again on it, wrote
+the same ``11_eco.def`` and ``final.def`` (SHA-256 6ca940cc...). The GDS
+written from that DEF differs only in the time stamps of its structures, and
+KLayout's layout comparison finds its content equal. The layout and sign-off
+of release 1.2 therefore stand for the RTL with the new assertion.
 
-Sign-off's mutant check on the patched RTL, run as ``signoff run
-signoff/reproj_eco2.toml --only lock,design,bench,coverage,mutants``, catches
-28 of 30 mutants over all modules and 19 of 20 in control logic. One more
-drawn mutant was proved equivalent and replaced. The coverage figures above
-are those of the same run. The check simulates the RTL without its
-assertions, so a mutant that only an assertion can see survives it.
+On the patched RTL with all four assertions (commit 3318fef), sign-off's
+bench check passes all twelve runs, and its coverage check reaches 100% of
+the lines (890 of 890) and 98.99% of the branches (394 of 398). The four
+branches left are those of release 1.1, and every branch of the new checks
+is reached. The four-state reset check passes on the same RTL with 510
+samples, none unknown.
+
+Sign-off's mutant check on the same RTL, run as ``signoff run
+signoff/reproj_eco2.toml --only lock,design,bench,coverage,mutants`` (sign-off
+1.6d, 224 s), catches 28 of 30 mutants over all modules and 19 of 20 in
+control logic, as it did on the release 1.2 RTL without
+``a_enabled_bank_read``. One more drawn mutant was proved equivalent and
+replaced. The coverage figures above are those of the same run. The check
+simulates the RTL without its assertions, so a mutant that only an assertion
+can see survives it, and survivors 9 and 16 still count as survivors there.
 
 .. list-table::
    :header-rows: 1
@@ -564,8 +583,10 @@ assertions, so a mutant that only an assertion can see survives it.
    * - 9
      - the enable of strip macro 14 held at 1 (``read_enable[m] ||
        write_here`` in ``strip_buffer``)
-     - no check. The macro and its gate see the same enable, so the macro
-       reads in every cycle, and the gather selects none of the extra words.
+     - ``a_enabled_bank_read`` in ``g_check[14]``, in the fault run of
+       ``eco2_enable_held.patch`` below. The macro and its gate see the same
+       enable, so the macro reads in every cycle, and the gather selects none
+       of the extra words.
    * - 16
      - the test enable inverted at the gate of strip macro 1
      - ``a_clock_follows_enable``, in the fault run of
@@ -577,8 +598,9 @@ assertions, so a mutant that only an assertion can see survives it.
 Survivors 9 and 16 keep a macro clock running in cycles without an access.
 The macro model then gives unknown data, which no unit selects, so no
 port-level test can catch either of them. They only cost power. Survivor 16
-is caught by ``a_clock_follows_enable``, but survivor 9 is caught by no check
-of the project and stays a weakness of the release 1.2 verification.
+is caught by ``a_clock_follows_enable`` and survivor 9 by
+``a_enabled_bank_read``, each in a fault run of its own, because sign-off's
+mutant check does not evaluate assertions.
 
 Fault runs
 ~~~~~~~~~~
@@ -594,11 +616,12 @@ assertion or on none, when a patch does not apply, and when the copy without
 a fault fails the same run.
 
 A run stops at the first failed assertion. The figures below are from one
-run of the target, and the counts of failures and testbench errors are from
-the same simulations repeated with that stop lifted
-(``+verilator+error+limit``). No repeated run named a second assertion. The
-time is that of the whole sign-off run, including the bench build, and the
-target took 3 minutes 15 seconds.
+run of the target at commit 756eb19, with all four assertions in the RTL,
+and the counts of failures and testbench errors are from the same
+simulations repeated with that stop lifted (``+verilator+error+limit``). No
+repeated run named a second assertion. The time is that of the whole
+sign-off run, including the bench build, and the target took 3 minutes 49
+seconds.
 
 .. list-table::
    :header-rows: 1
@@ -627,13 +650,21 @@ target took 3 minutes 15 seconds.
      - ``a_read_bank_enabled`` in ``g_check[0]`` at 19.893 us, the end of
        display row 0 (248 failures)
      - fails, 95,972 errors from 17.969 us on
-     - 38
+     - 36
    * - ``eco2_late_drain.patch``
      - the drain's head and next words loaded one cycle after
        ``read_valid``, with the extra cycle counted in its read room
      - ``a_word_with_valid`` at 5.417 us (23,324 failures)
      - fails, 91,834 errors from display row 2 (25.702 us) on
-     - 38
+     - 39
+   * - ``eco2_enable_held.patch``
+     - the enable register of strip macro 14 held at 1 outside a core reset
+       (survivor 9)
+     - ``a_enabled_bank_read`` in ``g_check[14]``, from 147 ns on, after the
+       core reset, in every cycle in which the gather does not read the
+       macro (201,806 failures)
+     - passes
+     - 36
    * - none
      - the patched sources
      - none
