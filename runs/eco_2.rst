@@ -329,5 +329,67 @@ worst 1,000 over 37.7 ps on release 1.2, 4 on the other two) and stands in
 
 Not done or not checked: the gates stand about 30 um from the pins, not
 beside them; the strip macro 14 enable mutant, which keeps one macro
-clocked, survives, since no port shows it; power, drop and every macro path
-rest on the typical-only views.
+clocked, survives sign-off's mutant check, since no port shows it (see
+Strip enable check below); power, drop and every macro path rest on the
+typical-only views.
+
+Strip enable check
+------------------
+
+The enable mutant of strip macro 14 (survivor 9) now fails an assertion of
+its own. ``a_enabled_bank_read`` in ``gather`` is the converse of
+``a_read_bank_enabled``: a strip macro enabled without a write must have its
+data selected by a valid sample in the next cycle. The strip buffer brings
+its write enables out as ``bank_write`` for it (commit 3318fef).
+
+Synthesis drops the assertion and the two new ports, which drive nothing
+else. At 3318fef synthesis wrote a ``build/eco2/synth.v`` equal byte for
+byte to release 1.2's, and the layout stage, forced to run again, wrote the
+same ``11_eco.def`` and ``final.def``::
+
+    46ead0ff4b8da8d83b04bc639c6b831cd1397070d36e24442bbfd945899b1ea6  build/eco2/synth.v
+    6ca940cc0b89bacff581b88458a4530d45df8a5dc2b243de7f311330356ab6e1  build/eco2/final.def
+
+The GDS differs only in its time stamps, and KLayout's layout comparison
+finds its content equal. The sign-off runs above therefore stand, and the
+change was not signed off again.
+
+``make check-eco2-faults`` at 756eb19 applied survivor 9's change as
+``tests/cases/eco2_enable_held.patch``::
+
+    none: passes the workload run in 40 s
+    enable_held: fails the workload run on a_enabled_bank_read in 36 s
+      [147000] %Error: gather.sv:95: Assertion failed in reproj_tb.dut.u_gather.g_check[14].a_enabled_bank_read: 'assert' failed.
+
+Every earlier fault patch still failed on its own assertion at its recorded
+time. Sign-off's design, bench, coverage and mutant groups on the RTL with
+the new assertion (``--only lock,design,bench,coverage,mutants``, sign-off
+1.6d) ended::
+
+    PASS  bench        16 of 16 items passed, 67 s
+    PASS  coverage     3 of 3 items passed, 69 s
+    PASS  mutants      2 of 2 items passed, 222 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 RTL
+     - with ``a_enabled_bank_read``
+   * - lines covered
+     - 887 of 887
+     - 890 of 890
+   * - branches covered
+     - 392 of 396
+     - 394 of 398
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+
+The mutant check simulates without assertions, so survivor 9 still counts
+as a survivor there, and ``a_enabled_bank_read`` in the fault run above is
+the check that sees it. The four-state reset check passes on the new RTL
+with 510 samples, none unknown.
