@@ -409,7 +409,7 @@ Failure cases
 ``tests/cases`` or by the script there, and fails if any check passes it. It
 also runs ``make check-eco2-faults``, which shows each RTL assertion of
 release 1.2 failing on a fault of its own (Verification, Release 1.2
-assertions).
+assertions). That target needs no layout, so ``make ci`` runs it as well.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +444,10 @@ assertions).
    * - RC
      - ``rc/``, estimates 30% under extraction
      - median capacitance error -30.0%, one endpoint 59 ps apart
+   * - double-spaced net estimate
+     - ``make ndr-estimate`` on a net that is not in the layout
+       (``no_such_net``)
+     - no net ``no_such_net`` in ``build/eco2/final.odb``
    * - four-state reset
      - a synchronizer model whose set and clear are not connected
        (``xprop/``)
