@@ -351,8 +351,9 @@ same ``11_eco.def`` and ``final.def``::
     6ca940cc0b89bacff581b88458a4530d45df8a5dc2b243de7f311330356ab6e1  build/eco2/final.def
 
 The GDS differs only in its time stamps, and KLayout's layout comparison
-finds its content equal. The sign-off runs above therefore stand, and the
-change was not signed off again.
+finds its content equal. The sign-off runs above therefore stand for the RTL
+with the new assertion. The whole sign-off was also run again on it, from an
+empty build folder (see Whole sign-off with the strip enable check below).
 
 ``make check-eco2-faults`` at 756eb19 applied survivor 9's change as
 ``tests/cases/eco2_enable_held.patch``::
@@ -393,3 +394,33 @@ The mutant check simulates without assertions, so survivor 9 still counts
 as a survivor there, and ``a_enabled_bank_read`` in the fault run above is
 the check that sees it. The four-state reset check passes on the new RTL
 with 510 samples, none unknown.
+
+Whole sign-off with the strip enable check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at commit 3eb1835, on a new machine with an empty build
+folder (92 minutes on 15 CPUs), built all three levels again from the
+committed files and ended::
+
+    SIGNOFF PASS reproj: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS reproj_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS reproj_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release 1.2 level of that run includes the rtl group (7 of 7) and the
+mutant group on the RTL with ``a_enabled_bank_read``. Its figures are those
+of the table above: lines 890 of 890, branches 394 of 398, mutants 28 of 30
+and 19 of 20, survivors 9, 16 and 102. Its ``build/eco2/synth.v`` and
+``final.def`` have the SHA-256 sums given above. Its power (44.21 mW), setup
+slack (+37.9 ps) and hold slack (+11.0 ps) equal those in
+``runs/signoff.csv``. The hand-off views were made again at all three levels.
+Of the own checks, only check-rc failed, as before: 4, 4 and 3 of the worst
+1,000 endpoints are over 37.7 ps, the largest +52.4 ps at
+``u_gather.top_left[20]`` on release 1.1 and 1.2. So ``make signoff`` exited
+non-zero. The run was made without ``--record``, and ``runs/signoff.csv`` is
+unchanged.
+
+``make check-cases`` on the same build (4 minutes) saw each of its 15 bad
+inputs fail as it must, the double-spaced net estimate of ``no_such_net``
+included, and each of the five fault patches of ``make check-eco2-faults``
+fail on its own assertion, while the copy without a fault passed. No layout
+stage was redone.
