@@ -417,7 +417,10 @@ Of the own checks, only check-rc failed, as before: 4, 4 and 3 of the worst
 1,000 endpoints are over 37.7 ps, the largest +52.4 ps at
 ``u_gather.top_left[20]`` on release 1.1 and 1.2. So ``make signoff`` exited
 non-zero. The run was made without ``--record``, and ``runs/signoff.csv`` is
-unchanged.
+unchanged. Its record group therefore ran and passed at each level (17 of 17
+items at the frozen level), comparing the figures with that file. That group
+is the one more passed than in the record runs above, where it is not
+applicable.
 
 ``make check-cases`` on the same build (4 minutes) saw each of its 15 bad
 inputs fail as it must, the double-spaced net estimate of ``no_such_net``
