@@ -15,6 +15,7 @@ all: place
 include tools/tools.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/tech/layer_rc.mk
