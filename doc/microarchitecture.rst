@@ -140,6 +140,10 @@ Signals between units
      - ``coord_gen`` to ``slice_setup``
      - high in the cycle before a switch edge whose prepared row starts a
        slice, and while ``core_reset`` is asserted
+   * - ``single_row_switch``
+     - ``coord_gen`` to ``slice_setup``
+     - with ``slice_switch`` when the slice is a last slice of one row
+       (release 1.3)
    * - ``h00``, ``h01``, ``h02``, ``h10``, ``h11``, ``h12``, ``h20``,
        ``h21``, ``h22``
      - ``slice_setup`` to ``coord_gen``

@@ -143,7 +143,10 @@ through the pipeline and are cleared at step 0.
 a + 2 < ``cfg_disp_rows`` with a + 2 a multiple of 16. ``slice_switch`` is
 high in the cycle before a switch edge whose prepared row is a multiple of
 16, which includes row 0. It is also high while ``core_reset`` is asserted,
-which slice setup takes as the switch at the first edge out of reset.
+which slice setup takes as the switch at the first edge out of reset. From
+release 1.3, ``single_row_switch`` is high with ``slice_switch`` when the
+prepared row is ``cfg_disp_rows`` - 1, which makes it the switch of a last
+slice of one row (``cfg_disp_rows`` = 16k + 1).
 
 Slice setup
 -----------
@@ -238,10 +241,25 @@ loads the identity.
      - the pose waits, and its setup starts at the switch edge, replacing a
        pose still in setup
    * - pose completed at a switch edge
-     - the switch is taken first, then setup starts
+     - the switch is taken first, then setup starts, unless a deadline stays
+       pending through that switch
    * - switch edge
      - switch-in or late count as above, the pending deadline is cleared, and a
        waiting pose starts setup
+   * - switch edge of a last slice of one row (release 1.3)
+     - switch-in or late count as above; the deadline of slice 0, which came
+       before this switch, stays pending, and a waiting pose starts setup only
+       if it was already waiting when that deadline came
+
+A pose that misses a slice's deadline waits for that slice's switch. With
+``disp_rows`` = 16k + 1 the last slice has one row, and the deadline of slice
+0 (row ``disp_rows`` - 2) comes before the last slice's switch. From release
+1.3, ``after_deadline`` stays set through that switch, and
+``waiting_for_last`` marks a pose that was already waiting when slice 0's
+deadline came, which missed only the last slice's deadline. Any later pose
+waits for the switch of slice 0, so it is used from slice 1. Releases 1.0 to
+1.2 cleared the deadline at every switch, and such a pose started setup at
+the last slice's switch.
 
 Clock gates
 -----------
@@ -318,6 +336,10 @@ Ports
      - out
      - 1
      - high in the cycle before a switch edge
+   * - ``single_row_switch``
+     - out
+     - 1
+     - with ``slice_switch`` for a last slice of one row (release 1.3)
    * - ``coord_valid``
      - out
      - 1
@@ -372,7 +394,7 @@ Ports
      - in
      - 32
      - configuration copy
-   * - ``slice_deadline``, ``slice_switch``
+   * - ``slice_deadline``, ``slice_switch``, ``single_row_switch``
      - in
      - 1
      - from ``coord_gen``

@@ -125,13 +125,24 @@ the even macro of its slot group, and the pixel after it at x + 1 into the
 odd macro, if that pixel continues the row. A pixel that starts a row resets
 x to 0. A row of odd length leaves its last pixel until the following word
 shows whether the row goes on, so it is written alone as soon as the next row
-begins. Valid rows have 2,048 pixels and never wait. The drain reads a word
-from staging only if at most one word will be held when it arrives, two edges
-later, and it writes two pixels per cycle in steady flow.
+begins. From release 1.3, the pixel after it is written with it, as its odd
+pixel, if that pixel is a row of one pixel, which the drain sees when the
+pixel after that one is held and starts a row too. Both rows have an odd
+length and are never served, and rows of one pixel drain two a cycle. Valid
+rows have 2,048 pixels and never wait. The drain reads a word from staging
+only if at most one word will be held when it arrives, two edges later, so it
+takes at most one word of three pixels every second cycle, and in steady
+flow it writes 1.5 pixels per cycle. A stream of rows of any length needs at
+most two writes for three pixels (rows of three pixels, or rows of two and
+one pixel in turn), so the 2,048 pixels that can arrive in a line period of
+4,096 cycles drain in the 2,042 cycles outside its read window. Releases 1.0
+to 1.2 wrote every pixel that starts a row alone, so rows of one pixel drained
+one per cycle and filled staging.
 
 The drain keeps a tag for each slot: the lap of the row that it last started
 in the slot, and a complete flag that is cleared when the first pixel of
-that row is written and set when column 2,047 is written. The flags are
+that row is written, also when it is the odd pixel of a pair, and set when
+column 2,047 is written. The flags are
 cleared by a core reset. The last write of a read window's gap is decided in
 the cycle before E2, so the tags are final from E2, and the range check
 reads them in the cycle before E4 for the row of that line start.

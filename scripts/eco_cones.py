@@ -1,4 +1,4 @@
-"""usage: eco_cones.py FROZEN.v CHANGED.v PATCH.txt LIBERTY...
+"""usage: eco_cones.py [--new-registers] FROZEN.v CHANGED.v PATCH.txt LIBERTY...
 
 Compares two synthesized netlists of the block endpoint by endpoint and
 writes the fan-in cones of the endpoints whose function changed, taken from
@@ -14,8 +14,14 @@ different response marks a changed endpoint. The rest are proved equal by SAT
 sweeping a miter of both cones in ABC, and an endpoint that it does not prove
 counts as changed, so that its cone is copied.
 
+With --new-registers, a register of the second netlist that the first does
+not have is written with a register of the first that shares its clock net,
+so that the layout ECO can put it on that register's clock, scan and place.
+Its data pins are changed endpoints.
+
 PATCH.txt has one tab-separated record a line:
   endpoint INSTANCE PIN NET     (an output port: endpoint port NAME NET)
+  register INSTANCE MASTER SIBLING
   leaf NET register INSTANCE PIN | leaf NET port NAME | leaf NET constant 0|1
   gate NAME MASTER PIN NET PIN NET ...
 """
@@ -407,17 +413,50 @@ def endpoint_net(netlist, point, source):
     return netlist.instances[name][1][pin]
 
 
-def main(frozen_path, changed_path, patch_path, liberty_paths):
+def new_register_records(frozen, changed, frozen_points, changed_points, changed_cones):
+    """Records of the registers that only the changed netlist has, each with
+    a register of both netlists on the same clock net, and the endpoints of
+    their data pins."""
+    old_names = {name for name, _ in frozen_points}
+    added = sorted({changed_points[point][0] for point in changed_points if point[0] not in old_names})
+    registers = []
+    endpoints = []
+    for name in added:
+        master, pins = changed.instances[name]
+        if not changed.cells[master]["sequential"] or "CLK" not in pins:
+            sys.exit(f"new endpoint {name} ({master}) is not a register with a clock pin")
+        clock = pins["CLK"]
+        data = [pin for pin in sorted(pins) if changed.direction(master, pin) == "input" and pin != "CLK"]
+        cone_registers = set()
+        for pin in data:
+            _, leaves = changed_cones.cone(pins[pin])
+            cone_registers |= {changed.driver[net][0] for net, leaf in leaves.items() if leaf[0] == "register"}
+        candidates = [other for other, (other_master, other_pins) in changed.instances.items()
+                      if other != name and base_name(other) in old_names and other_pins.get("CLK") == clock
+                      and changed.cells[other_master]["sequential"]]
+        if not candidates:
+            sys.exit(f"new register {name} shares its clock net {clock} with no register of the start")
+        module = name.rsplit(".", 1)[0] + "." if "." in name else ""
+        local = {other for other in candidates if module and other.startswith(module)}
+        preferred = (sorted(local & cone_registers) or sorted(local) or sorted(set(candidates) & cone_registers)
+                     or sorted(candidates))
+        registers.append(["register", name, master, preferred[0]])
+        for pin in data:
+            endpoints.append(((base_name(name), pin), name, pin, pins[pin]))
+    return registers, endpoints
+
+
+def main(frozen_path, changed_path, patch_path, liberty_paths, new_registers=False):
     cells = parse_liberty(liberty_paths)
     frozen = Netlist(frozen_path, cells)
     changed = Netlist(changed_path, cells)
 
     frozen_points = frozen.endpoints()
     changed_points = changed.endpoints()
-    if set(frozen_points) != set(changed_points):
-        only_frozen = sorted(set(frozen_points) - set(changed_points))[:10]
-        only_changed = sorted(set(changed_points) - set(frozen_points))[:10]
-        sys.exit(f"the netlists have other endpoints: {only_frozen} and {only_changed}")
+    only_frozen = sorted(set(frozen_points) - set(changed_points))
+    only_changed = sorted(set(changed_points) - set(frozen_points))
+    if only_frozen or (only_changed and not new_registers):
+        sys.exit(f"the netlists have other endpoints: {only_frozen[:10]} and {only_changed[:10]}")
 
     generator = random.Random(1)
     leaf_values = {}
@@ -450,9 +489,16 @@ def main(frozen_path, changed_path, patch_path, liberty_paths):
     if clock_pins:
         sys.exit(f"clock pins changed, which a cone copy does not cover: {clock_pins[:10]}")
 
+    registers, new_endpoints = new_register_records(frozen, changed, frozen_points, changed_points, changed_cones)
+
     gates = set()
     leaves = {}
-    records = []
+    records = list(registers)
+    for _, name, pin, net in new_endpoints:
+        records.append(["endpoint", name, pin, net])
+        cone_gates, cone_leaves = changed_cones.cone(net)
+        gates |= cone_gates
+        leaves.update(cone_leaves)
     for point in differing:
         name, pin = changed_points[point]
         net = endpoint_net(changed, point, changed_points[point])
@@ -476,6 +522,10 @@ def main(frozen_path, changed_path, patch_path, liberty_paths):
 
     print(f"{len(frozen_points)} endpoints: {same_shape} of the same form, {len(proved)} proved equal, "
           f"{len(differing)} changed ({len(unproved)} of them not proved equal)")
+    if registers:
+        print(f"{len(registers)} new registers with {len(new_endpoints)} data pins")
+    for _, name, master, sibling in registers:
+        print(f"new register {name} ({master}), clocked as {sibling}")
     for point in differing:
         kind = "not proved equal" if point in unproved else "other response"
         print(f"changed {changed_points[point][0]} {point[1]} ({kind})")
@@ -483,6 +533,10 @@ def main(frozen_path, changed_path, patch_path, liberty_paths):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 5:
+    arguments = sys.argv[1:]
+    allow_new = arguments[:1] == ["--new-registers"]
+    if allow_new:
+        arguments = arguments[1:]
+    if len(arguments) < 4:
         sys.exit(__doc__)
-    main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:])
+    main(arguments[0], arguments[1], arguments[2], arguments[3:], allow_new)

@@ -22,6 +22,12 @@ REASONS = {
         "gates": "the macro clock gates are new cells of the group trees, and each macro clock pin is now their sink",
         "rewired": "group tree buffers that a removed buffer drove are fed from the buffer ahead of it",
     },
+    3: {
+        "removed": "gates that fed only the changed registers drive nothing once the new cones are in, and are swept",
+        "resized": None,
+        "moved": "start cells moved by the change's legalization",
+        "registers": "each new register is a new sink of the register tree leaf that clocks its sibling",
+    },
 }
 KINDS = REASONS[1]
 
@@ -50,6 +56,15 @@ def main(path, change=1):
                 if match:
                     cells["gates"].append(match.group(1).replace("\\", ""))
                     cells["gates"].append(match.group(2).replace("\\", ""))
+                    continue
+            if change == 3:
+                match = re.match(r"^registers added: (\d+)", line)
+                if match:
+                    counts["registers"] = int(match.group(1))
+                    continue
+                match = re.match(r"^  added register (\S+)$", line.rstrip("\n"))
+                if match:
+                    cells["registers"].append(match.group(1).replace("\\", ""))
                     continue
             match = re.match(r"^cells (removed|resized|moved): (\d+)", line)
             if match:
@@ -81,6 +96,10 @@ def main(path, change=1):
     if change == 1:
         print("# The change may add cells and route new wires, but the outline, the pins,")
         print("# the clock tree and every other cell of the frozen layout stay where they are.")
+    elif change == 3:
+        print("# The change may add cells and route new wires, but the outline, the pins,")
+        print("# the clock trees and every other cell of the release 1.2 layout stay")
+        print("# where they are.")
     else:
         print("# The change may add cells and route new wires, but the outline, the pins,")
         print("# the register trees and every other cell of the release 1.1 layout stay")
