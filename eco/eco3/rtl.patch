@@ -8,12 +8,19 @@
  
    // source coordinates, from E4
    output logic        coord_valid,
-@@ -145,6 +146,9 @@
+@@ -145,6 +146,16 @@
      end
    end
  
 +  // the switch of a one-row last slice, which comes after slice 0's deadline
-+  assign single_row_switch = slice_switch & ({1'b0, prepared_row} + 12'd1 == cfg_disp_rows);
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      single_row_switch <= 1'b0;
++    end else begin
++      single_row_switch <= coord_valid & (send_count == SWITCH_COUNT) & (prepared_row[3:0] == 4'd0)
++        & ({1'b0, prepared_row} + 12'd1 == cfg_disp_rows);
++    end
++  end
 +
    // coordinate pipeline, held while its first coordinate waits at the end
    assign held = divide_valid;
