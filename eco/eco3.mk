@@ -107,3 +107,60 @@ eco3-own-checks:
 	  CHECK_BUILD=build/checks_$(ECO3) RTL_FILES="$(ECO3_RTL_FILES)" OUTLINE_FLOORPLAN=$(BUILD)/1_floorplan.def \
 	  MARGIN_STAGES=eco:$(ECO3_STAGE_MARGIN):$(ECO3_BUILD)/eco_placed.odb \
 	  MARGIN_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef
+
+# Each fault of tests/cases takes one of the change's mends back out of a
+# copy of its sources, and the bench run that covers the mend must fail on
+# that case's own check, whose message is given here. The copy without a
+# fault must pass the same run. The sign-off bench group runs them from a
+# configuration of its own.
+ECO3_FAULT_BUILD := build/eco3_faults
+ECO3_FAULT_CONFIG := tests/cases/eco3_faults.toml
+
+# fault, run
+ECO3_FAULTS := none:slices none:camera_errors pose_wait_unmended:slices drain_unmended:camera_errors
+
+.PHONY: check-eco3-faults
+check-eco3-faults: $(ECO3_SRC)/patched
+	@failed=""; \
+	for entry in $(ECO3_FAULTS); do \
+	  IFS=: read -r fault run <<< "$$entry"; \
+	  case $$fault in \
+	    pose_wait_unmended) expected="pose_ready low at" ;; \
+	    drain_unmended) expected="pixels dropped at one pixel every two cycles" ;; \
+	    *) expected="" ;; \
+	  esac; \
+	  name=$$fault-$$run; \
+	  copy=$(ECO3_FAULT_BUILD)/$$name; \
+	  out=build/signoff/eco3_fault_$$name; \
+	  rm -rf $$copy $$out; \
+	  mkdir -p $$copy; \
+	  cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/model $$copy/; \
+	  if [ $$fault != none ] && ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$copy \
+	      < tests/cases/eco3_$$fault.patch > $$copy/patch.log 2>&1; then \
+	    echo "$$fault: FAIL the patch does not apply"; failed="$$failed $$fault"; continue; \
+	  fi; \
+	  $(PYTHON) scripts/design_copy.py eco/$(ECO3)/design.json $(ECO3_SRC) $$copy --run +test=$$run > $$copy/design.json; \
+	  start=$$SECONDS; \
+	  status=0; \
+	  signoff run $(ECO3_FAULT_CONFIG) -D copy=$$name --only design,bench --out $$out > $$copy/signoff.log 2>&1 || status=$$?; \
+	  seconds=$$((SECONDS - start)); \
+	  log=$$out/bench/run.test=$$run.log; \
+	  errors=$$(grep -c '^ERROR' $$log 2>/dev/null || true); \
+	  if [ $$fault = none ]; then \
+	    if [ $$status -eq 0 ] && [ "$$errors" = 0 ] && grep -q '^BENCH PASS' $$log; then \
+	      echo "$$fault: passes the $$run run in $$seconds s"; \
+	    else \
+	      echo "$$fault: FAIL the sources without a fault fail the $$run run (exit $$status, $${errors:-no} errors)"; \
+	      tail -4 $$copy/signoff.log; failed="$$failed $$name"; \
+	    fi; \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "$$fault: FAIL the $$run run passes"; failed="$$failed $$name"; \
+	  elif grep -q "^ERROR.*$$expected" $$log; then \
+	    echo "$$fault: fails the $$run run on \"$$expected\" in $$seconds s"; \
+	    grep "^ERROR.*$$expected" $$log | sed 's/^/  /'; \
+	  else \
+	    echo "$$fault: FAIL the $$run run fails, but not on \"$$expected\" (exit $$status)"; \
+	    tail -4 $$copy/signoff.log; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release 1.3 faults not caught as planned:$$failed"; exit 1; fi
