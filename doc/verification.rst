@@ -685,3 +685,162 @@ The testbench therefore fails on both faults, and on the late gather it fails
 first. The assertions still name the fault. ``a_read_bank_enabled`` fails at
 the end of the first row, where a macro that was read stays idle in the next
 cycle, and ``a_word_with_valid`` fails 20 us before the first wrong pixel.
+
+Release 1.3 bench
+-----------------
+
+Release 1.3 mends two faults of the RTL. A pose completed after slice 0's
+deadline now waits for slice 0's switch also when the last slice is a single
+row (Slice setup and coordinate generator, Homography and slice rules), and
+the drain writes a row of one pixel as the odd pixel of a pair, so rows of
+every length drain at the legal pixel rate (Pixel path, Drain). The
+testbench and model of release 1.1 stay as they are. The change's bench
+patch, ``eco/eco3/bench.patch``, is applied by ``make eco3-src`` after the
+patches of both earlier changes, and the change's design description names
+the same twelve runs.
+
+In the patched model a pose that completes after a deadline waits for the
+switch of that deadline's slice. With ``disp_rows`` = 16k + 1 the last slice
+is row ``disp_rows`` - 1 alone, and slice 0's deadline (row ``disp_rows`` -
+2) takes effect before that slice's switch. The model then keeps the
+deadline pending through the switch of the one-row slice and ends a wait
+there only for a pose that was already waiting when slice 0's deadline took
+effect. Every other switch clears the deadline and ends the wait. The model
+has no rule of its own for the drain. It expects no dropped pixel while
+pixels come at least two cycles apart, which is the specification's rule, so
+it needed no change for the second mend.
+
+Cases of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Each case is a part of its own at the end of an existing run, after that
+run's release 1.0 checks. It checks its outcome at the ports directly and
+through the model. A failed check of either case is printed whatever the
+number of reports before it.
+
+The pose case runs in the slices run with ``disp_rows`` = 17 and then 33,
+and ``cam_rows`` = ``disp_rows`` + 2. Four display frames start one camera
+frame apart, so the display keeps its lag of three camera rows and 1,000
+cycles. Every pose moves the source by whole columns (3, -2, 5 and -4), so
+every checked pixel equals one camera pixel. The first pose is completed in
+row 3 of the first frame and is switched in at slice 1. Then one pose per
+frame is completed after slice 0's deadline, and slice 0 of the next frame
+must keep the pose before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pose
+     - twelfth word accepted at
+   * - before the last slice's switch
+     - E0 of row ``disp_rows`` - 2, plus 1,000
+   * - after the last slice's switch
+     - E0 of row ``disp_rows`` - 2, plus 2,352
+   * - before slice 0's switch
+     - E0 of row ``disp_rows`` - 1, plus 1,052
+
+Each of the three poses is checked in three ways:
+
+- ``pose_ready`` is sampled low at every edge from the one after the
+  twelfth word up to slice 0's switch edge (E0 of row ``disp_rows`` - 1,
+  plus 2,052) and high at the edge after it.
+- ``late_pose_count``, read over the ring after the last slice's switch and
+  again after slice 0's switch, is one higher the second time. Each read
+  must be captured between the two switches that it stands for.
+- Rows 0 to 15 of the next frame equal the camera rows shifted by the pose
+  before, and the rows from 16 on equal them shifted by the new pose.
+
+The first line start of the 17-row frames answers row 0 while row 2 is
+prepared, because the release 1.0 frames of the run end on row 1. That row
+is a sync error, which the model predicts, so slice 0 of the first 17-row
+frame is not compared with the camera.
+
+The drain case runs in the camera_errors run. A core reset first clears the
+counters of the staging overrun, so the model follows every counter again.
+With ``cam_rows`` = 40, ``disp_rows`` = 16 and the identity homography that
+the reset loads, the camera sends 223,253 rows of one pixel, one pixel every
+two cycles, each with ``isp_row_start``. Line starts come every 4,096 cycles
+from 51 cycles after the first pixel, with ``comp_frame_start`` on every
+16th. Counted from 0, the last row of one pixel ends 11 cycles before line
+start 109, and a camera frame of 24 full rows starts at the next pixel slot.
+Line start 112 binds the display to that frame 4,107 cycles after its row 1
+ended. ``dropped_pixels`` is read over the ring after the row of line start
+111 and after the frame, and must be 0 both times. ``miss_count`` must not
+change over the frame's 16 display rows, and pixel u of every display row v
+must equal pixel u of camera row v, which also shows that the first full rows
+are valid. ``invalid_rows`` saturates at 65,535 during the rows of one pixel,
+so it tells nothing about the full rows.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are printed by the cases themselves in the runs of ``make
+check-eco3-faults`` at commit 3daa184. The faulty copies take one mend back
+out of the change's sources (``tests/cases/eco3_pose_wait_unmended.patch``
+reverts the hunks of ``slice_setup``, ``coord_gen`` and ``reproj``, and
+``tests/cases/eco3_drain_unmended.patch`` those of ``strip_drain``). The
+counts of ``pose_ready`` are edges sampled low against the edges from the one
+after the twelfth word up to slice 0's switch edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - with the mends
+     - without the mend
+   * - 17 rows, before the last slice's switch
+     - low at 5,148 of 5,148, late count 2 and 3
+     - low at 1,052 of 5,148, late count 2 and 2
+   * - 17 rows, after the last slice's switch
+     - low at 3,796 of 3,796, late count 3 and 4
+     - low at 0 of 3,796, late count 3 and 3
+   * - 17 rows, before slice 0's switch
+     - low at 1,000 of 1,000, late count 4 and 5
+     - low at 0 of 1,000, late count 4 and 4
+   * - 33 rows, the same three poses
+     - low at every edge, late count 7 and 8, 9 and 10, 11 and 12
+     - low at 1,052, 0 and 0 edges, late count unchanged
+   * - pixels compared with the shifted camera rows
+     - 106,322 (17 rows) and 237,170 (33 rows), all equal
+     - slice 0 of the next frame shows the new pose in all six cases, with
+       2,043 to 2,046 pixels of each of its 16 rows wrong
+   * - rows of one pixel
+     - ``dropped_pixels`` 0 and 0, no miss, 32,768 pixels equal to the
+       camera rows
+     - ``dropped_pixels`` 36, display row 0 all border colour and 2,048
+       misses, the other 15 rows equal
+
+Without the pose wait mend the model also fails the slices run at every edge
+at which ``pose_ready`` is high where the pose must wait, and without the
+drain mend it fails the camera_errors run on row 0 and on both counters.
+Setup that starts at slice 0's switch is seen only through its effects at
+the ports, the late count at slice 0 and the new pose from slice 1. A setup
+that started a few edges before the switch would give the same outcome, so
+the exact start edge is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make check-eco3-faults``
+     - outcome
+     - time (s)
+   * - none, slices run
+     - passes
+     - 58
+   * - none, camera_errors run
+     - passes
+     - 53
+   * - ``eco3_pose_wait_unmended.patch``, slices run
+     - fails, ``pose_ready low at`` in all six pose cases
+     - 62
+   * - ``eco3_drain_unmended.patch``, camera_errors run
+     - fails, ``36 pixels dropped at one pixel every two cycles``
+     - 59
+
+The times are those of the whole sign-off run of each copy, including the
+bench build. ``make eco3-bench`` with the patch passes all twelve runs.
+Sign-off's bench check gives 24.0 s of RTL simulation for them, against 20.6
+s without the bench patch and its limit of 40 s. The slices and camera_errors
+runs take 5.7 and 3.4 s there, three runs at a time on three cores.
+``make eco2-bench`` and ``make eco-bench``, whose sources the patch does not
+touch, pass as well.
