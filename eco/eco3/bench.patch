@@ -242,30 +242,34 @@
      ring_status_checked = &model.frame_known[FRAME_BITS-1:CONFIG_BITS];
      expected_frame = model.frame;
      expected_known = model.frame_known;
-@@ -1040,6 +1124,113 @@
+@@ -1040,6 +1124,131 @@
  
      wait_traffic_done();
      read_status("after the slice frames", 1'b1);
 +
-+    one_row_last_slice(17);
-+    one_row_last_slice(33);
++    one_row_last_slice(17, 4);
++    one_row_last_slice(33, 1);
 +  endtask
 +
 +  // poses after slice 0's deadline with a one-row last slice
-+  task automatic one_row_last_slice(int disp_rows);
++  task automatic one_row_last_slice(int disp_rows, int cases);
 +    config_t setting;
 +    longint camera_first;
 +    longint display_first;
 +    longint frame_gap;
-+    longint frame_line[4];
-+    longint completion[3];
++    longint frame_line[5];
++    longint completion[4];
++    longint release_edge[4];
 +    longint last_switch;
 +    longint slice0_switch;
 +    longint before_edge;
++    int from_row[4];
++    int late_step[4];
 +    int first_frame;
-+    int shift[4];
++    int shift[5];
 +    string label;
-+    string case_name[3];
++    string case_name[4];
++    string release_name[4];
 +    status_t earlier;
 +    status_t later;
 +
@@ -278,8 +282,9 @@
 +    display_first = camera_first + 3 * LINE_GAP + 1000;
 +    frame_gap = longint'(disp_rows + 2) * LINE_GAP;
 +    first_frame = next_camera_frame;
-+    for (int f = 0; f < 4; f++) begin
++    foreach (frame_line[f])
 +      frame_line[f] = display_first + f * frame_gap;
++    for (int f = 0; f <= cases; f++) begin
 +      plan_camera_rows(camera_first + f * frame_gap, next_camera_frame, 0, disp_rows + 2, 1'b1);
 +      next_camera_frame++;
 +      plan_lines(frame_line[f], 0, disp_rows, disp_rows, LINE_GAP);
@@ -290,32 +295,45 @@
 +    shift[1] = -2;
 +    shift[2] = 5;
 +    shift[3] = -4;
++    shift[4] = 1;
 +    plan_pose(line_edge(frame_line[0], 3) + 100, shift_pose(4 * shift[0], 0), 11);
++
++    // three poses that miss slice 0's deadline, then one that misses only the last slice's
 +    case_name[0] = "before the last slice's switch";
 +    case_name[1] = "after the last slice's switch";
 +    case_name[2] = "before slice 0's switch";
++    case_name[3] = "before slice 0's deadline";
++    from_row[0] = disp_rows - 2;
++    from_row[1] = disp_rows - 2;
++    from_row[2] = disp_rows - 1;
++    from_row[3] = disp_rows - 3;
 +    completion[0] = line_edge(frame_line[0], disp_rows - 2) + 1000;
 +    completion[1] = line_edge(frame_line[1], disp_rows - 2) + SWITCH_OFFSET + 300;
 +    completion[2] = line_edge(frame_line[2], disp_rows - 1) + SWITCH_OFFSET - 1000;
-+    for (int k = 0; k < 3; k++)
++    completion[3] = line_edge(frame_line[3], disp_rows - 3) + 1000;
++    for (int k = 0; k < cases; k++) begin
 +      plan_pose_ending(completion[k], shift_pose(4 * shift[k + 1], 0));
++      release_name[k] = k < 3 ? "slice 0's switch" : "the last slice's switch";
++      release_edge[k] = line_edge(frame_line[k], k < 3 ? disp_rows - 1 : disp_rows - 2) + SWITCH_OFFSET;
++      late_step[k] = k < 3 ? 1 : 0;
++    end
 +
-+    // slice 0 shows the pose before, the later slices the new one
++    // slice 0 shows the pose before a late one, the later slices the new one
 +    for (int v = 16; v < disp_rows; v++)
 +      camera_checks.push_back('{line_edge(frame_line[0], v), first_frame, v, shift[0], label});
-+    for (int f = 1; f < 4; f++)
++    for (int f = 1; f <= cases; f++)
 +      for (int v = 0; v < disp_rows; v++)
 +        camera_checks.push_back('{line_edge(frame_line[f], v), first_frame + f, v,
-+                                  v < 16 ? shift[f - 1] : shift[f], label});
++                                  v < 16 && late_step[f - 1] == 1 ? shift[f - 1] : shift[f], label});
 +
-+    for (int k = 0; k < 3; k++) begin
++    for (int k = 0; k < cases; k++) begin
 +      last_switch = line_edge(frame_line[k], disp_rows - 2) + SWITCH_OFFSET;
 +      slice0_switch = line_edge(frame_line[k], disp_rows - 1) + SWITCH_OFFSET;
-+      wait_edge(line_edge(frame_line[k], disp_rows - 2));
++      wait_edge(line_edge(frame_line[k], disp_rows - 3));
 +      wait_last_word = -1;
 +      wait_low = 0;
 +      wait_ready_after = 1'bx;
-+      wait_switch = slice0_switch;
++      wait_switch = release_edge[k];
 +
 +      // late_pose_count on either side of slice 0's switch
 +      wait_edge(last_switch + 1);
@@ -326,26 +344,26 @@
 +      read_status($sformatf("%s after slice 0's switch", label), 1'b1);
 +      later = frame_status(ring_read_frame);
 +
-+      $display("%s, pose %s: twelfth word at E0 of row %0d + %0d, pose_ready low at %0d of %0d edges up to slice 0's switch edge E0 of row %0d + %0d and %b at the edge after; late_pose_count %0d at edge %0d and %0d at edge %0d",
-+               label, case_name[k], disp_rows - 2, wait_last_word - line_edge(frame_line[k], disp_rows - 2),
-+               wait_low, slice0_switch - wait_last_word, disp_rows - 1, SWITCH_OFFSET, wait_ready_after,
++      $display("%s, pose %s: twelfth word at E0 of row %0d + %0d, pose_ready low at %0d of %0d edges up to %s and %b at the edge after; late_pose_count %0d at edge %0d and %0d at edge %0d",
++               label, case_name[k], from_row[k], wait_last_word - line_edge(frame_line[k], from_row[k]),
++               wait_low, release_edge[k] - wait_last_word, release_name[k], wait_ready_after,
 +               earlier.late_pose_count, before_edge, later.late_pose_count, capture_edge);
 +      if (wait_last_word != completion[k])
 +        report_case($sformatf("%s, pose %s: twelfth word accepted at edge %0d, not %0d", label, case_name[k],
-+                         wait_last_word, completion[k]));
-+      if (wait_low != slice0_switch - completion[k])
-+        report_case($sformatf("%s, pose %s: pose_ready low at %0d of the %0d edges from the one after the twelfth word up to slice 0's switch",
-+                         label, case_name[k], wait_low, slice0_switch - completion[k]));
++                              wait_last_word, completion[k]));
++      if (wait_low != release_edge[k] - completion[k])
++        report_case($sformatf("%s, pose %s: pose_ready low at %0d of the %0d edges from the one after the twelfth word up to %s",
++                              label, case_name[k], wait_low, release_edge[k] - completion[k], release_name[k]));
 +      if (wait_ready_after !== 1'b1)
-+        report_case($sformatf("%s, pose %s: pose_ready is %b at the edge after slice 0's switch", label, case_name[k],
-+                         wait_ready_after));
++        report_case($sformatf("%s, pose %s: pose_ready is %b at the edge after %s", label, case_name[k],
++                              wait_ready_after, release_name[k]));
 +      if (before_edge <= last_switch || before_edge >= slice0_switch || capture_edge <= slice0_switch ||
 +          capture_edge >= line_edge(frame_line[k + 1], 15) + SWITCH_OFFSET)
 +        report_case($sformatf("%s, pose %s: status captured at edges %0d and %0d, not on either side of slice 0's switch at %0d",
-+                         label, case_name[k], before_edge, capture_edge, slice0_switch));
-+      if (later.late_pose_count != earlier.late_pose_count + 1)
++                              label, case_name[k], before_edge, capture_edge, slice0_switch));
++      if (later.late_pose_count != earlier.late_pose_count + late_step[k])
 +        report_case($sformatf("%s, pose %s: late_pose_count went from %0d to %0d at slice 0's switch", label,
-+                         case_name[k], earlier.late_pose_count, later.late_pose_count));
++                              case_name[k], earlier.late_pose_count, later.late_pose_count));
 +    end
 +
 +    wait_traffic_done();
@@ -356,7 +374,7 @@
    endtask
  
    // core reset and pose framing
-@@ -1170,6 +1361,67 @@
+@@ -1170,6 +1379,67 @@
      if (seen.dropped_pixels == 0)
        report("no pixel was dropped at a full staging FIFO");
      wait_traffic_done();
