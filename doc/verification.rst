@@ -706,9 +706,8 @@ is row ``disp_rows`` - 1 alone, and slice 0's deadline (row ``disp_rows`` -
 deadline pending through the switch of the one-row slice and ends a wait
 there only for a pose that was already waiting when slice 0's deadline took
 effect. Every other switch clears the deadline and ends the wait. The model
-has no rule of its own for the drain. It expects no dropped pixel while
-pixels come at least two cycles apart, which is the specification's rule, so
-it needed no change for the second mend.
+has no rule of its own for the drain, and it expects no dropped pixel while
+pixels come at least two cycles apart, which is the specification's rule.
 
 Cases of release 1.3
 ~~~~~~~~~~~~~~~~~~~~
@@ -719,36 +718,49 @@ through the model. A failed check of either case is printed whatever the
 number of reports before it.
 
 The pose case runs in the slices run with ``disp_rows`` = 17 and then 33,
-and ``cam_rows`` = ``disp_rows`` + 2. Four display frames start one camera
+and ``cam_rows`` = ``disp_rows`` + 2. The display frames start one camera
 frame apart, so the display keeps its lag of three camera rows and 1,000
-cycles. Every pose moves the source by whole columns (3, -2, 5 and -4), so
-every checked pixel equals one camera pixel. The first pose is completed in
-row 3 of the first frame and is switched in at slice 1. Then one pose per
-frame is completed after slice 0's deadline, and slice 0 of the next frame
-must keep the pose before it.
+cycles. Every pose moves the source by whole columns (3, -2, 5, -4 and 1),
+so every checked pixel equals one camera pixel. The first pose is completed
+in row 3 of the first frame and is switched in at slice 1. Then one pose per
+frame is completed late in the frame, and the next frame shows where it was
+switched in. With 17 rows the case sends the four poses below in five
+frames. With 33 rows it sends the first of them only, in two frames, to keep
+the run short.
 
 .. list-table::
    :header-rows: 1
 
    * - pose
      - twelfth word accepted at
+     - wait ends at
    * - before the last slice's switch
      - E0 of row ``disp_rows`` - 2, plus 1,000
+     - slice 0's switch
    * - after the last slice's switch
      - E0 of row ``disp_rows`` - 2, plus 2,352
+     - slice 0's switch
    * - before slice 0's switch
      - E0 of row ``disp_rows`` - 1, plus 1,052
+     - slice 0's switch
+   * - before slice 0's deadline
+     - E0 of row ``disp_rows`` - 3, plus 1,000
+     - the last slice's switch
 
-Each of the three poses is checked in three ways:
+The first three poses miss slice 0's deadline. The fourth misses only the
+last slice's deadline, so it must end its wait at the switch of the one-row
+slice and be switched in at slice 0. Each pose is checked in three ways:
 
 - ``pose_ready`` is sampled low at every edge from the one after the
-  twelfth word up to slice 0's switch edge (E0 of row ``disp_rows`` - 1,
-  plus 2,052) and high at the edge after it.
+  twelfth word up to the switch edge that ends the wait (E0 of the row
+  before that slice, plus 2,052) and high at the edge after it.
 - ``late_pose_count``, read over the ring after the last slice's switch and
-  again after slice 0's switch, is one higher the second time. Each read
-  must be captured between the two switches that it stands for.
-- Rows 0 to 15 of the next frame equal the camera rows shifted by the pose
-  before, and the rows from 16 on equal them shifted by the new pose.
+  again after slice 0's switch, is one higher the second time for the first
+  three poses and unchanged for the fourth. Each read must be captured
+  between the two switches that it stands for.
+- In the next frame, the rows from 16 on equal the camera rows shifted by
+  the new pose. Rows 0 to 15 equal them shifted by the pose before for the
+  first three poses, and by the new pose for the fourth.
 
 The first line start of the 17-row frames answers row 0 while row 2 is
 prepared, because the release 1.0 frames of the run end on row 1. That row
@@ -775,12 +787,13 @@ Results of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are printed by the cases themselves in the runs of ``make
-check-eco3-faults`` at commit 3daa184. The faulty copies take one mend back
+check-eco3-faults`` at commit d500301. The faulty copies take one mend back
 out of the change's sources (``tests/cases/eco3_pose_wait_unmended.patch``
 reverts the hunks of ``slice_setup``, ``coord_gen`` and ``reproj``, and
-``tests/cases/eco3_drain_unmended.patch`` those of ``strip_drain``). The
-counts of ``pose_ready`` are edges sampled low against the edges from the one
-after the twelfth word up to slice 0's switch edge.
+``tests/cases/eco3_drain_unmended.patch`` those of ``strip_drain``). A count
+of ``pose_ready`` gives the edges sampled low against the edges from the one
+after the twelfth word up to the switch edge that ends the wait, and the late
+counts are those read before and after slice 0's switch.
 
 .. list-table::
    :header-rows: 1
@@ -797,26 +810,32 @@ after the twelfth word up to slice 0's switch edge.
    * - 17 rows, before slice 0's switch
      - low at 1,000 of 1,000, late count 4 and 5
      - low at 0 of 1,000, late count 4 and 4
-   * - 33 rows, the same three poses
-     - low at every edge, late count 7 and 8, 9 and 10, 11 and 12
-     - low at 1,052, 0 and 0 edges, late count unchanged
+   * - 17 rows, before slice 0's deadline
+     - low at 5,148 of 5,148, late count 5 and 5
+     - the same
+   * - 33 rows, before the last slice's switch
+     - low at 5,148 of 5,148, late count 8 and 9
+     - low at 1,052 of 5,148, late count 8 and 8
    * - pixels compared with the shifted camera rows
-     - 106,322 (17 rows) and 237,170 (33 rows), all equal
-     - slice 0 of the next frame shows the new pose in all six cases, with
-       2,043 to 2,046 pixels of each of its 16 rows wrong
+     - 141,121 (17 rows) and 102,267 (33 rows), all equal
+     - after each pose that misses slice 0's deadline, slice 0 of the next
+       frame shows the new pose, with 2,043 to 2,046 pixels of each of its
+       16 rows wrong
    * - rows of one pixel
      - ``dropped_pixels`` 0 and 0, no miss, 32,768 pixels equal to the
        camera rows
      - ``dropped_pixels`` 36, display row 0 all border colour and 2,048
        misses, the other 15 rows equal
 
-Without the pose wait mend the model also fails the slices run at every edge
-at which ``pose_ready`` is high where the pose must wait, and without the
-drain mend it fails the camera_errors run on row 0 and on both counters.
-Setup that starts at slice 0's switch is seen only through its effects at
-the ports, the late count at slice 0 and the new pose from slice 1. A setup
-that started a few edges before the switch would give the same outcome, so
-the exact start edge is not checked.
+The fourth pose passes without the mend as well, because the rule before it
+also ended every wait at the next switch. It fails a mend that keeps every
+wait up to slice 0's switch. Without the pose wait mend the model also fails
+the slices run at the 12,988 edges at which ``pose_ready`` is high while a
+pose must wait, and without the drain mend it fails the camera_errors run on
+row 0 and on both counters. Setup that starts at the switch is seen only
+through its effects at the ports, the late count at slice 0 and the new pose
+in the next slice. A setup that started a few edges before the switch would
+give the same outcome, so the exact start edge is not checked.
 
 .. list-table::
    :header-rows: 1
@@ -826,21 +845,27 @@ the exact start edge is not checked.
      - time (s)
    * - none, slices run
      - passes
-     - 58
+     - 56
    * - none, camera_errors run
      - passes
-     - 53
+     - 60
    * - ``eco3_pose_wait_unmended.patch``, slices run
-     - fails, ``pose_ready low at`` in all six pose cases
-     - 62
+     - fails, ``pose_ready low at`` for the three 17-row poses and the 33-row
+       pose that miss slice 0's deadline
+     - 54
    * - ``eco3_drain_unmended.patch``, camera_errors run
      - fails, ``36 pixels dropped at one pixel every two cycles``
-     - 59
+     - 57
 
 The times are those of the whole sign-off run of each copy, including the
-bench build. ``make eco3-bench`` with the patch passes all twelve runs.
-Sign-off's bench check gives 24.0 s of RTL simulation for them, against 20.6
-s without the bench patch and its limit of 40 s. The slices and camera_errors
-runs take 5.7 and 3.4 s there, three runs at a time on three cores.
-``make eco2-bench`` and ``make eco-bench``, whose sources the patch does not
-touch, pass as well.
+bench build. ``make eco3-bench`` at commit d500301 passes all twelve runs,
+and ``make eco2-bench`` and ``make eco-bench``, whose sources the patch does
+not touch, pass as well. The patch makes the slices run simulate 966 us
+instead of 312 us and the camera_errors run 788 us instead of 264 us. Run
+one after another on one core, with the same load on the machine, the twelve
+runs take 23.3 s with the patch and 17.4 s without it, of which the slices
+run takes 5.6 s against 1.2 s and the camera_errors run 3.2 s against 1.0 s.
+Sign-off's bench check gave 34.9 s of RTL simulation for the twelve runs on a
+machine loaded on every core, against its limit of 40 s. Sign-off's gate-level
+runs (``gatesim``) and mutant check have not been run with the patched bench.
+They repeat every run, so they take longer by the same measure.
