@@ -685,3 +685,187 @@ The testbench therefore fails on both faults, and on the late gather it fails
 first. The assertions still name the fault. ``a_read_bank_enabled`` fails at
 the end of the first row, where a macro that was read stays idle in the next
 cycle, and ``a_word_with_valid`` fails 20 us before the first wrong pixel.
+
+Release 1.3 bench
+-----------------
+
+Release 1.3 mends two faults of the RTL. A pose completed after slice 0's
+deadline now waits for slice 0's switch also when the last slice is a single
+row (Slice setup and coordinate generator, Homography and slice rules), and
+the drain writes a row of one pixel as the odd pixel of a pair, so rows of
+every length drain at the legal pixel rate (Pixel path, Drain). The
+testbench and model of release 1.1 stay as they are. The change's bench
+patch, ``eco/eco3/bench.patch``, is applied by ``make eco3-src`` after the
+patches of both earlier changes, and the change's design description names
+the same twelve runs.
+
+In the patched model a pose that completes after a deadline waits for the
+switch of that deadline's slice. With ``disp_rows`` = 16k + 1 the last slice
+is row ``disp_rows`` - 1 alone, and slice 0's deadline (row ``disp_rows`` -
+2) takes effect before that slice's switch. The model then keeps the
+deadline pending through the switch of the one-row slice and ends a wait
+there only for a pose that was already waiting when slice 0's deadline took
+effect. Every other switch clears the deadline and ends the wait. The model
+has no rule of its own for the drain, and it expects no dropped pixel while
+pixels come at least two cycles apart, which is the specification's rule.
+
+Cases of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Each case is a part of its own at the end of an existing run, after that
+run's release 1.0 checks. It checks its outcome at the ports directly and
+through the model. A failed check of either case is printed whatever the
+number of reports before it.
+
+The pose case runs in the slices run with ``disp_rows`` = 17 and then 33,
+and ``cam_rows`` = ``disp_rows`` + 2. The display frames start one camera
+frame apart, so the display keeps its lag of three camera rows and 1,000
+cycles. Every pose moves the source by whole columns (3, -2, 5, -4 and 1),
+so every checked pixel equals one camera pixel. The first pose is completed
+in row 3 of the first frame and is switched in at slice 1. Then one pose per
+frame is completed late in the frame, and the next frame shows where it was
+switched in. With 17 rows the case sends the four poses below in five
+frames. With 33 rows it sends the first of them only, in two frames, to keep
+the run short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pose
+     - twelfth word accepted at
+     - wait ends at
+   * - before the last slice's switch
+     - E0 of row ``disp_rows`` - 2, plus 1,000
+     - slice 0's switch
+   * - after the last slice's switch
+     - E0 of row ``disp_rows`` - 2, plus 2,352
+     - slice 0's switch
+   * - before slice 0's switch
+     - E0 of row ``disp_rows`` - 1, plus 1,052
+     - slice 0's switch
+   * - before slice 0's deadline
+     - E0 of row ``disp_rows`` - 3, plus 1,000
+     - the last slice's switch
+
+The first three poses miss slice 0's deadline. The fourth misses only the
+last slice's deadline, so it must end its wait at the switch of the one-row
+slice and be switched in at slice 0. Each pose is checked in three ways:
+
+- ``pose_ready`` is sampled low at every edge from the one after the
+  twelfth word up to the switch edge that ends the wait (E0 of the row
+  before that slice, plus 2,052) and high at the edge after it.
+- ``late_pose_count``, read over the ring after the last slice's switch and
+  again after slice 0's switch, is one higher the second time for the first
+  three poses and unchanged for the fourth. Each read must be captured
+  between the two switches that it stands for.
+- In the next frame, the rows from 16 on equal the camera rows shifted by
+  the new pose. Rows 0 to 15 equal them shifted by the pose before for the
+  first three poses, and by the new pose for the fourth.
+
+The first line start of the 17-row frames answers row 0 while row 2 is
+prepared, because the release 1.0 frames of the run end on row 1. That row
+is a sync error, which the model predicts, so slice 0 of the first 17-row
+frame is not compared with the camera.
+
+The drain case runs in the camera_errors run. A core reset first clears the
+counters of the staging overrun, so the model follows every counter again.
+With ``cam_rows`` = 40, ``disp_rows`` = 16 and the identity homography that
+the reset loads, the camera sends 223,253 rows of one pixel, one pixel every
+two cycles, each with ``isp_row_start``. Line starts come every 4,096 cycles
+from 51 cycles after the first pixel, with ``comp_frame_start`` on every
+16th. Counted from 0, the last row of one pixel ends 11 cycles before line
+start 109, and a camera frame of 24 full rows starts at the next pixel slot.
+Line start 112 binds the display to that frame 4,107 cycles after its row 1
+ended. ``dropped_pixels`` is read over the ring after the row of line start
+111 and after the frame, and must be 0 both times. ``miss_count`` must not
+change over the frame's 16 display rows, and pixel u of every display row v
+must equal pixel u of camera row v, which also shows that the first full rows
+are valid. ``invalid_rows`` saturates at 65,535 during the rows of one pixel,
+so it tells nothing about the full rows.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are printed by the cases themselves in the runs of ``make
+check-eco3-faults`` at commit d500301. The faulty copies take one mend back
+out of the change's sources (``tests/cases/eco3_pose_wait_unmended.patch``
+reverts the hunks of ``slice_setup``, ``coord_gen`` and ``reproj``, and
+``tests/cases/eco3_drain_unmended.patch`` those of ``strip_drain``). A count
+of ``pose_ready`` gives the edges sampled low against the edges from the one
+after the twelfth word up to the switch edge that ends the wait, and the late
+counts are those read before and after slice 0's switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - with the mends
+     - without the mend
+   * - 17 rows, before the last slice's switch
+     - low at 5,148 of 5,148, late count 2 and 3
+     - low at 1,052 of 5,148, late count 2 and 2
+   * - 17 rows, after the last slice's switch
+     - low at 3,796 of 3,796, late count 3 and 4
+     - low at 0 of 3,796, late count 3 and 3
+   * - 17 rows, before slice 0's switch
+     - low at 1,000 of 1,000, late count 4 and 5
+     - low at 0 of 1,000, late count 4 and 4
+   * - 17 rows, before slice 0's deadline
+     - low at 5,148 of 5,148, late count 5 and 5
+     - the same
+   * - 33 rows, before the last slice's switch
+     - low at 5,148 of 5,148, late count 8 and 9
+     - low at 1,052 of 5,148, late count 8 and 8
+   * - pixels compared with the shifted camera rows
+     - 141,121 (17 rows) and 102,267 (33 rows), all equal
+     - after each pose that misses slice 0's deadline, slice 0 of the next
+       frame shows the new pose, with 2,043 to 2,046 pixels of each of its
+       16 rows wrong
+   * - rows of one pixel
+     - ``dropped_pixels`` 0 and 0, no miss, 32,768 pixels equal to the
+       camera rows
+     - ``dropped_pixels`` 36, display row 0 all border colour and 2,048
+       misses, the other 15 rows equal
+
+The fourth pose passes without the mend as well, because the rule before it
+also ended every wait at the next switch. It fails a mend that keeps every
+wait up to slice 0's switch. Without the pose wait mend the model also fails
+the slices run at the 12,988 edges at which ``pose_ready`` is high while a
+pose must wait, and without the drain mend it fails the camera_errors run on
+row 0 and on both counters. Setup that starts at the switch is seen only
+through its effects at the ports, the late count at slice 0 and the new pose
+in the next slice. A setup that started a few edges before the switch would
+give the same outcome, so the exact start edge is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make check-eco3-faults``
+     - outcome
+     - time (s)
+   * - none, slices run
+     - passes
+     - 56
+   * - none, camera_errors run
+     - passes
+     - 60
+   * - ``eco3_pose_wait_unmended.patch``, slices run
+     - fails, ``pose_ready low at`` for the three 17-row poses and the 33-row
+       pose that miss slice 0's deadline
+     - 54
+   * - ``eco3_drain_unmended.patch``, camera_errors run
+     - fails, ``36 pixels dropped at one pixel every two cycles``
+     - 57
+
+The times are those of the whole sign-off run of each copy, including the
+bench build. ``make eco3-bench`` at commit d500301 passes all twelve runs,
+and ``make eco2-bench`` and ``make eco-bench``, whose sources the patch does
+not touch, pass as well. The patch makes the slices run simulate 966 us
+instead of 312 us and the camera_errors run 788 us instead of 264 us. Run
+one after another on one core, with the same load on the machine, the twelve
+runs take 23.3 s with the patch and 17.4 s without it, of which the slices
+run takes 5.6 s against 1.2 s and the camera_errors run 3.2 s against 1.0 s.
+Sign-off's bench check gave 34.9 s of RTL simulation for the twelve runs on a
+machine loaded on every core, against its limit of 40 s. Sign-off's gate-level
+runs (``gatesim``) and mutant check have not been run with the patched bench.
+They repeat every run, so they take longer by the same measure.
