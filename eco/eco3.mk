@@ -58,8 +58,8 @@ ECO3_PARASITICS := $(wildcard $(ECO2_SIGNOFF_OUT)/parasitics/*.spef)
 eco3-layout: $(ECO3_BUILD)/final.def $(ECO3_BUILD)/final.gds
 
 $(ECO3_BUILD)/stamps/eco.stamp: FORCE $(ECO3_BUILD)/cones.txt $(ECO2_BUILD)/final.odb
-	@scripts/content_stamp.sh $@ flow/$(ECO3).tcl eco/$(ECO3)/config.tcl $(LAYOUT_COMMON) $(LAYOUT_MODES) \
-	  $(ECO3_BUILD)/cones.txt $(ECO2_BUILD)/final.odb $(ECO3_PARASITICS)
+	@scripts/content_stamp.sh $@ flow/$(ECO3).tcl eco/$(ECO3)/config.tcl tools/eco_options.tcl $(LAYOUT_COMMON) \
+	  $(LAYOUT_MODES) $(ECO3_BUILD)/cones.txt $(ECO2_BUILD)/final.odb $(ECO3_PARASITICS)
 
 $(ECO3_BUILD)/11_eco.odb: $(ECO3_BUILD)/stamps/eco.stamp $(TECH_BUILD)/prepared
 	@mkdir -p $(ECO3_BUILD)/logs $(ECO3_BUILD)/reports

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source eco/eco3/config.tcl
+source tools/eco_options.tcl
 read_db $eco_start_dir/final.odb
 source $tech_dir/liberty.tcl
 source $tech_dir/settings.tcl
@@ -319,12 +320,59 @@ worst_through "after the change" min
 if {!$eco_repair_slvt} {
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
+
+# Repair may size and move only the cells of the change and buffer only the
+# nets that reach them. Every other cell and net of the start layout is kept,
+# because the margin would otherwise also be spent on paths that the change
+# does not touch.
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept_cells $inst
+    }
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set reaches_change 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $before [[$iterm getInst] getName]]} {
+      set reaches_change 1
+      break
+    }
+  }
+  if {!$reaches_change} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+note "kept for repair: [llength $kept_cells] cells, [llength $kept_nets] nets"
+
+foreach setting $eco_repair_settings {
+  eval $setting
+}
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_repair_options
 worst_through "after repair" max
 source flow/shift_mode.tcl
 load_parasitics
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach inst $kept_cells {
+  $inst setPlacementStatus PLACED
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -105,7 +105,7 @@
    end
 --- a/rtl/strip_drain.sv
 +++ b/rtl/strip_drain.sv
-@@ -58,6 +58,12 @@
+@@ -58,10 +58,18 @@
    logic [35:0]  b_pixel;
    logic         b_start;
    logic         b_ready;
@@ -118,7 +118,13 @@
    logic         exhausted;
    logic [2:0]   consumed_end;
    logic         carry;
-@@ -109,13 +115,25 @@
+   logic         head_done;
++  logic         pair_in_row;
++  logic         head_leaving;
+   logic [9:0]   pair_now;
+   logic         a_half;
+   logic [4:0]   a_group;
+@@ -109,13 +117,25 @@
    assign b_in_head = 3'(position) + 3'd1 < 3'(head.count);
    assign b_pixel = !b_in_head ? next.pixel[0] : position == 2'd0 ? head.pixel[1] : head.pixel[2];
    assign b_start = !b_in_head ? next.start[0] : position == 2'd0 ? head.start[1] : head.start[2];
@@ -145,8 +151,19 @@
  
    // A pair that ends in the first pixel of the next word moves that word to
    // the head with one pixel taken. A word of one pixel is then exhausted and
-@@ -205,14 +223,19 @@
-   assign held_after = 2'(head_valid && !head_done) + 2'(next_valid) + 2'(read_valid);
+@@ -201,18 +221,28 @@
+   end
+ 
+   // A read is issued only if its word finds room when it arrives two edges
+-  // later, counting the word already on its way.
+-  assign held_after = 2'(head_valid && !head_done) + 2'(next_valid) + 2'(read_valid);
++  // later, counting the word already on its way. The read decision leaves
++  // the pair of a row of one pixel out, to keep the look-ahead of c off the
++  // staging read path, so a head that only such a pair ends delays the read
++  // by a cycle.
++  assign pair_in_row = write && !b_start;
++  assign head_leaving = head_valid && (exhausted || (write && 3'(position) + (pair_in_row ? 3'd2 : 3'd1) >= 3'(head.count)));
++  assign held_after = 2'(head_valid && !head_leaving) + 2'(next_valid) + 2'(read_valid);
    assign pop = pop_ready && held_after <= 2'd1;
  
 -  // slot tags
@@ -170,7 +187,7 @@
      end
    end
  
-@@ -220,6 +243,9 @@
+@@ -220,6 +250,9 @@
      if (write && a_start) begin
        tag_lap[a_slot] <= a_lap;
      end
