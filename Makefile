@@ -34,13 +34,15 @@ early: $(BUILD)/placed.def
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(BUILD)
 
-ci: mutants place equiv-placed early check-floorplan eco-bench eco2-bench check-eco2-faults
+ci: mutants place equiv-placed early check-floorplan eco-bench eco2-bench check-eco2-faults eco3-bench
 
 # the whole sign-off, the hand-off views and the project's own checks on the
 # frozen layout, then on the column-clamp change (release 1.1), which is made
-# from the frozen layout and its sign-off extraction, and then on the macro
-# clock gates (release 1.2), made from the layout of release 1.1 and its
-# sign-off extraction; SIGNOFF_FLAGS=--record keeps the runs' figures in runs/
+# from the frozen layout and its sign-off extraction, on the macro clock gates
+# (release 1.2), made from the layout of release 1.1 and its sign-off
+# extraction, and on the pose wait and drain mends (release 1.3), made from the
+# layout of release 1.2 and its sign-off extraction; SIGNOFF_FLAGS=--record
+# keeps the runs' figures in runs/
 SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
@@ -50,14 +52,19 @@ signoff: final
 	$(MAKE) eco2-layout
 	$(MAKE) check-eco2-frozen
 	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT)
+	$(MAKE) eco3-layout
+	$(MAKE) check-eco3-frozen
+	signoff run $(ECO3_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF_OUT)
 	$(MAKE) handoff
 	$(MAKE) eco-handoff
 	$(MAKE) eco2-handoff
+	$(MAKE) eco3-handoff
 	@failed=""; \
 	$(MAKE) own-checks || failed="$$failed frozen"; \
 	$(MAKE) eco-own-checks || failed="$$failed release-1.1"; \
 	$(MAKE) eco2-own-checks || failed="$$failed release-1.2"; \
 	$(MAKE) eco2-macro-clocks || failed="$$failed release-1.2-macro-clocks"; \
+	$(MAKE) eco3-own-checks || failed="$$failed release-1.3"; \
 	if [ -n "$$failed" ]; then echo "own checks failed at:$$failed"; exit 1; fi
 
 # supply bumps on the M9 straps of the routed layout

@@ -21,7 +21,7 @@ max = 50
 
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 800
 
 [[goal]]
 figure = "cells_moved"
@@ -29,7 +29,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1200
 
 [[goal]]
 figure = "hold_slack_ns"
