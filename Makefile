@@ -34,7 +34,7 @@ early: $(BUILD)/placed.def
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(BUILD)
 
-ci: mutants place equiv-placed early check-floorplan eco-bench eco2-bench check-eco2-faults eco3-bench
+ci: mutants place equiv-placed early check-floorplan eco-bench eco2-bench check-eco2-faults eco3-bench check-eco3-faults
 
 # the whole sign-off, the hand-off views and the project's own checks on the
 # frozen layout, then on the column-clamp change (release 1.1), which is made

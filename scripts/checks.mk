@@ -138,3 +138,4 @@ check-cases: $(TECH_BUILD)/prepared
 	$(call expect_failure,eco_margin_spef,CHECK_LAYOUT=$(BUILD)/final.odb CHECK_STAGE=eco CHECK_OUTPUT=$(CASE_BUILD)/eco_margin.txt $(PNR) scripts/check_margins.tcl)
 	$(call expect_failure,xprop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop CHECK_BUILD=$(CASE_BUILD) XPROP_MODELS="$(XPROP_CASE_MODELS)")
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco2-faults
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco3-faults
