@@ -206,11 +206,12 @@ Compositor port
 ---------------
 
 Every edge that samples ``comp_line_start`` high is a line start. A line
-start is accepted if the core is out of reset at E0 and no accepted line start
-came less than 4,096 cycles before it. Otherwise it is ignored, and it is
-counted in ``ignored_line_starts`` if the core was out of reset. Because a row
-is sent within 2,064 cycles of its line start, the 4,096-cycle rule also
-ignores every line start that comes while a row is being sent.
+start is accepted if the core is out of reset at E0 and no line start accepted
+since the last core reset came less than 4,096 cycles before it. Otherwise it
+is ignored, and it is counted in ``ignored_line_starts`` if the core was out of
+reset. Because a row is sent within 2,064 cycles of its line start, the
+4,096-cycle rule also ignores every line start that comes while a row is being
+sent.
 
 Each accepted line start is answered by one row of 2,048 pixels in 2,048
 consecutive cycles, with ``comp_pixel_valid`` high for each and column 0
@@ -236,8 +237,8 @@ by 492 shifts reads the old frame while the new one is shifted in.
 The core loads its copy of the configuration only at free ``clk`` edges. An
 edge is busy if the core is in reset at it, if it is one of E1 to E2064 of an
 accepted line start, or if a homography setup runs at it, and free
-otherwise. When the core is free, an update reaches the copy about six
-``ring_clk`` periods after its ``ring_update`` edge.
+otherwise. When the core is free, an update reaches the copy within two
+``ring_clk`` periods of its ``ring_update`` edge.
 
 While the core is busy, the handshake can hold a transfer of a configuration
 older than the last update. The core loads that older configuration at its
@@ -367,7 +368,10 @@ core hands a snapshot of all eight to the ring over the status handshake
 whenever the previous transfer has completed, so a captured value is at most
 one transfer old (under 20 ``ring_clk`` periods). A capture 40 ``ring_clk``
 periods or more after the last change of any counter returns the current
-values.
+values. While ``rst_n`` is asserted, a capture returns the last snapshot taken
+before it, and after ``ring_rst_n`` a zero status until the first new
+snapshot reaches the ring. The 40 periods also count from the end of each
+reset.
 
 Status counters
 ---------------
@@ -483,7 +487,7 @@ Collisions
        is lost, and the counters and the core's control state are kept. A
        row or a setup that is running while the core's copy is reset has an
        undefined result, and the rows and setups that begin after R5 use the
-       defaults.
+       defaults. The row after such a row may follow either ``disp_rows``.
    * - ``rst_n`` and ``ring_rst_n`` together, in either order
      - both outcomes apply, each reset at its own length of at least 60 ns
    * - a reset shorter than six ``ring_clk`` periods

@@ -303,6 +303,8 @@ is row y of its bound camera frame. Those rows stay served after the camera's
 next frame has started, until they leave the served window. A display frame
 whose ``comp_frame_start`` comes before the first camera frame start after a
 core reset binds to no camera frame, and every sample in it is a miss.
+After a core reset the display is bound to no camera frame until the first
+accepted line start with ``comp_frame_start``.
 
 Edges and misses
 ~~~~~~~~~~~~~~~~
