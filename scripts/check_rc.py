@@ -115,12 +115,16 @@ def main(arguments):
              f"first {', '.join(missing[:3])}")
     if not errors:
         stop(f"no net over {MIN_LENGTH_UM:g} um has both capacitances")
-    median = statistics.median(errors)
+    # The signed median shows only the bias, which one scale per layer can
+    # take to zero at any scatter, so the absolute median is judged.
     absolute = statistics.median(abs(error) for error in errors)
-    print(f"{len(errors)} nets over {MIN_LENGTH_UM:g} um: median capacitance error {100 * median:+.1f}% "
-          f"(estimated against extracted), median absolute error {100 * absolute:.1f}%")
-    if abs(median) > CAP_ERROR:
-        fail(f"median capacitance error {100 * median:+.1f}% is outside {100 * CAP_ERROR:.0f}%")
+    signed = statistics.median(errors)
+    print(f"{len(errors)} nets over {MIN_LENGTH_UM:g} um: median absolute capacitance error {100 * absolute:.1f}% "
+          f"(estimated against extracted), signed median {100 * signed:+.1f}%")
+    if absolute > CAP_ERROR:
+        over = sum(1 for error in errors if abs(error) > CAP_ERROR)
+        fail(f"median absolute capacitance error {100 * absolute:.1f}% is over {100 * CAP_ERROR:.0f}%, "
+             f"{over} of {len(errors)} nets are off by more")
 
     # slack on the worst endpoints after extraction
     before = stage_slacks(os.path.join(out, "estimated_slacks.txt"))

@@ -127,6 +127,7 @@ check-cases: $(TECH_BUILD)/prepared
 	$(call expect_failure,outline,$(PYTHON) scripts/check_outline.py $(BUILD)/1_floorplan.def tests/cases/outline.def)
 	$(call expect_failure,margins,$(PYTHON) scripts/check_margins.py tests/cases/margins/sta.tsv tree:65:tests/cases/margins/tree.txt)
 	$(call expect_failure,rc,$(PYTHON) scripts/check_rc.py tests/cases/rc $(CLOCK_PERIOD_PS))
+	$(call expect_failure,rc_scatter,$(PYTHON) scripts/check_rc.py tests/cases/rc_scatter $(CLOCK_PERIOD_PS))
 	$(call expect_failure,ndr_estimate,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ndr-estimate \
 	  NDR_NET=no_such_net NDR_ESTIMATE_BUILD=$(CASE_BUILD)/ndr_estimate)
 	$(call expect_failure,macro_clocks,$(PYTHON) scripts/macro_clocks.py tests/cases/macro_clocks/changed \
