@@ -68,7 +68,7 @@ def main(arguments):
     worst = sorted(signoff, key=signoff.get)[:WORST]
     print(f"sign-off: {len(signoff)} endpoints, worst {signoff[worst[0]]:.1f} ps, "
           f"{len(worst)}th {signoff[worst[-1]]:.1f} ps")
-    print(f"{'stage':10} {'margin':>7} {'matched':>8} {'median':>8} {'95%':>8} {'worst':>8}  worst endpoint")
+    print(f"{'stage':10} {'margin':>7} {'matched':>8} {'median':>8} {'95%':>8} {'worst':>8} {'over':>5}  worst endpoint")
     for entry in arguments[1:]:
         parts = entry.split(":", 2)
         if len(parts) != 3:
@@ -83,9 +83,9 @@ def main(arguments):
         median = statistics.median(values)
         high = values[int(0.95 * (len(values) - 1))]
         loss, end = losses[-1]
-        print(f"{stage:10} {margin:7.0f} {len(losses):8d} {median:8.1f} {high:8.1f} {loss:8.1f}  {end}")
-        if loss > margin:
-            over = sum(1 for value in values if value > margin)
+        over = sum(1 for value in values if value > margin)
+        print(f"{stage:10} {margin:7.0f} {len(losses):8d} {median:8.1f} {high:8.1f} {loss:8.1f} {over:5d}  {end}")
+        if over:
             fail(f"{stage}: {over} of {len(values)} endpoints lose more than the {margin:.0f} ps margin, "
                  f"worst {loss:.1f} ps at {end}")
     finish("check_margins")

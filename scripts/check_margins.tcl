@@ -23,14 +23,27 @@ read_sdc constraints/func.sdc
 
 # the parasitics that the flow works with at that stage
 if {$stage eq "route"} {
-  if {[info exists ::env(PLATFORM_DIR)]} {
-    set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-  } else {
-    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  # The route stage repairs setup on the global-route estimate, which is
+  # rebuilt from the routes saved with the global-route database. A database
+  # without them, or with a net left out, fails here rather than being timed
+  # on another estimate.
+  source $tech_dir/layers.tcl
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+      lappend unrouted [$net getName]
+    }
   }
-  extract_parasitics -ext_model_file $rules
-  write_spef $output.spef
-  read_spef $output.spef
+  if {[llength $unrouted]} {
+    puts "FAIL [llength $unrouted] nets of $layout have no global route, first [lrange $unrouted 0 2]"
+    exit 1
+  }
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "FAIL no global-route estimate of $layout: $message"
+    exit 1
+  }
 } elseif {$stage eq "eco"} {
   # An engineering change places its new cells on a routed layout: their
   # nets are estimated, and every other net keeps the start's extraction.

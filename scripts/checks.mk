@@ -9,7 +9,7 @@ CHECK_ODB = $(firstword $(wildcard $(BUILD)/final.odb) $(BUILD)/7_placed.odb)
 CLOCK_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"]))')
 
 # stage, margin in ps, database
-MARGIN_STAGES ?= placement:100:$(BUILD)/7_placed.odb tree:65:$(BUILD)/8_cts.odb route:25:$(BUILD)/final.odb
+MARGIN_STAGES ?= placement:100:$(BUILD)/7_placed.odb tree:65:$(BUILD)/8_cts.odb route:65:$(BUILD)/9_global_route.odb
 # the start layout's extraction, for a stage that places cells on a routed layout
 MARGIN_SPEF ?=
 # the floorplan that froze the outline
@@ -126,6 +126,8 @@ check-cases: $(TECH_BUILD)/prepared
 	$(call expect_failure,clock_cells,CHECK_LAYOUT=$(CASE_BUILD)/clock_cell_resized.odb $(PNR) scripts/check_clock_cells.tcl)
 	$(call expect_failure,outline,$(PYTHON) scripts/check_outline.py $(BUILD)/1_floorplan.def tests/cases/outline.def)
 	$(call expect_failure,margins,$(PYTHON) scripts/check_margins.py tests/cases/margins/sta.tsv tree:65:tests/cases/margins/tree.txt)
+	$(call expect_failure,margin_route_unrouted,CHECK_LAYOUT=$(BUILD)/8_cts.odb CHECK_STAGE=route \
+	  CHECK_OUTPUT=$(CASE_BUILD)/margin_route.txt $(PNR) scripts/check_margins.tcl)
 	$(call expect_failure,rc,$(PYTHON) scripts/check_rc.py tests/cases/rc $(CLOCK_PERIOD_PS))
 	$(call expect_failure,rc_scatter,$(PYTHON) scripts/check_rc.py tests/cases/rc_scatter $(CLOCK_PERIOD_PS))
 	$(call expect_failure,ndr_estimate,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ndr-estimate \
