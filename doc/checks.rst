@@ -46,11 +46,11 @@ end the check with a failure, never with a pass or a zero count.
    * - ``check-margins``
      - ``check_margins.tcl``, ``check_margins.py``
      - slack lost from each stage to sign-off
-     - 100, 65 and 25 ps (Specification, Timing budgets)
+     - 100, 65 and 65 ps (Specification, Timing budgets)
    * - ``check-rc``
      - ``check_rc.tcl``, ``check_rc.py``
      - pre-route wire RC against extraction
-     - 10% median capacitance error, 4% of the period in slack
+     - 10% median absolute capacitance error, 4% of the period in slack
    * - ``check-xprop``
      - make rule only
      - ``xcheck_tb`` in the four-state simulator
@@ -143,12 +143,18 @@ Stage margins
 ``check_margins.tcl`` times one stage database in ``func`` at the slow corner
 and writes the setup slack of every endpoint. Placement is timed with ideal
 clocks and placement estimates, the database after the tree with propagated
-clocks and the same estimates, and the routed database with its own
-extraction by the kit's rules. ``check_margins.py`` takes the 1,000 worst
-endpoints of sign-off's setup timing in ``func`` at SS (the ``slack`` rows of
+clocks and the same estimates, and the global-route database with
+propagated clocks and the estimate from its global routes, on which the
+route stage repairs setup. The layout tool restores those routes from the
+database that the stage writes, and every net that needs a route must have
+its route guides there. A database without them, such as the one after the
+tree, fails the route stage, so it is never timed on another estimate.
+``check_margins.py`` takes the 1,000 worst endpoints of sign-off's setup
+timing in ``func`` at SS (the ``slack`` rows of
 ``timing/func/SS/sta.tsv`` in the sign-off output folder). For each stage the
 loss of an endpoint is its stage slack minus its sign-off slack. The largest
-loss must not exceed the stage margin.
+loss must not exceed the stage margin, and the number of endpoints over it
+is printed.
 
 .. list-table::
    :header-rows: 1
@@ -162,12 +168,16 @@ loss must not exceed the stage margin.
    * - after the clock tree
      - ``8_cts.odb``
      - 65
-   * - after routing
-     - ``final.odb``
-     - 25
+   * - after global routing
+     - ``9_global_route.odb``
+     - 65
    * - placement round of an engineering change
      - ``eco_placed.odb``
      - 38
+
+The routing margin is the 65 ps derived in the specification (Timing
+budgets, Stage margins). The frozen flow repairs setup on the global routes
+with 25 ps (``route_setup_margin``).
 
 The change's stage (``eco``) is timed as the change times it: its new nets
 by placement estimate, every other net by the frozen layout's sign-off
@@ -192,10 +202,10 @@ extracts the layout with the kit's rules where no sign-off run has left one,
 and writes the slacks again. The routed length of each net is read from its
 wires. ``check_rc.py`` compares the two capacitances of each net longer than
 20 um. The error of a net is the estimate minus the extraction, over the
-extraction, and the median error must lie within 10%. The median of the
-absolute errors is printed as well. On the 1,000 worst endpoints after
-extraction, the two slacks must agree within 4% of the ``clk`` period
-(37.7 ps).
+extraction, and the median of the absolute errors must lie within 10%. The
+signed median, which shows only the bias, is printed as well. On the 1,000
+worst endpoints after extraction, the two slacks must agree within 4% of the
+``clk`` period (37.7 ps).
 
 Nets are matched by name with SPEF escapes removed. The placement estimate
 leaves out every net whose driver is held constant by case analysis in the
@@ -386,8 +396,9 @@ Sixth full pass and Column clamp ECO again):
      - pass, the same
      - pass, the same
    * - margins
-     - pass: worst loss 97.4 ps (placement), 55.6 ps (tree), 17.2 ps
-       (route); medians 21.4, 5.6 and -7.2 ps
+     - pass: worst loss 97.4 ps (placement), 55.6 ps (tree), 59.2 ps
+       (global routes, run record Route margin at the global-route
+       estimate); medians 21.4, 5.6 and 12.1 ps
      - pass: worst loss 23.5 ps in the change's placement round, median
        -0.3 ps
      - pass: worst loss 3.7 ps in the change's placement round, median -0.4 ps
@@ -441,9 +452,17 @@ assertions). That target needs no layout, so ``make ci`` runs it as well.
    * - margins
      - ``margins/``, one endpoint losing 79 ps after the tree
      - 1 of 4 endpoints loses more than the 65 ps margin
+   * - route stage margin
+     - the route stage on ``8_cts.odb``, which has no global routes
+     - 47,557 nets have no global route
    * - RC
      - ``rc/``, estimates 30% under extraction
-     - median capacitance error -30.0%, one endpoint 59 ps apart
+     - median absolute capacitance error 30.0%, one endpoint 59 ps apart
+   * - RC scatter
+     - ``rc_scatter/``, five nets whose estimates are 30% and 20% under, 2%
+       over, and 20% and 30% over extraction, with slacks within 5 ps
+     - median absolute capacitance error 20.0%, where the signed median is
+       +2.0%
    * - double-spaced net estimate
      - ``make ndr-estimate`` on a net that is not in the layout
        (``no_such_net``)

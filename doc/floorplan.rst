@@ -289,9 +289,9 @@ cut them into short runs of weak buffers against crosstalk, which made the
 reset path to ``pose_ready`` 150 ps slower after placement
 (``tools/layout_options.tcl``). Global routing must end with no overflow, or
 the stage stops. Timing is then repaired on the
-global routes toward the 25 ps routed margin of the specification (section
-Timing budgets), with hold repaired in the functional and the shift mode
-together (8 ps margin). The kit's LEF has no antenna rules, so the antenna
+global routes with a 25 ps setup margin, which is below the routing margin
+of the specification (section Timing budgets), with hold repaired in the
+functional and the shift mode together (8 ps margin). The kit's LEF has no antenna rules, so the antenna
 check after global routing finds nothing and adds no diodes; it stops the
 stage if the technology set-up ever brings rules that fail. Detailed routing
 starts only when setup and hold on the global routes are within 20 ps of

@@ -631,14 +631,24 @@ stages can still lose.
    * - after the clock tree
      - 20 OCV + 38 RC difference
      - 65
-   * - after routing
-     - 20 OCV difference to sign-off extraction
-     - 25
+   * - after global routing
+     - 20 OCV + 38 RC difference
+     - 65
+
+The routing margin applies where the route stage repairs setup, on the
+estimate from the global routes. Sign-off extracts the detailed routes, so
+the RC difference is still to come there, as it is after the tree. The
+frozen flow applies 25 ps at global routing (``route_setup_margin``), which
+leaves that term out, and is kept so that its database is rebuilt unchanged.
+On its layout no endpoint has less than 108 ps of setup slack on the global
+routes, so setup repair finds nothing to do at either margin.
 
 The margins are revised from the measured loss between each stage and
-sign-off on the worst 1,000 endpoints. On the layout recorded in Fifth full
-pass the worst loss is 92.7 ps from placement, 31.6 ps from the tree and
-8.1 ps from routing, so the margins stand. Two losses that the table does
+sign-off on the worst 1,000 endpoints. On the frozen layout and its whole
+sign-off run (run record Route margin at the global-route estimate), the
+worst loss is 97.4 ps from placement, 55.6 ps from the tree and 59.2 ps from
+the global routes, so the margins stand. These losses are estimates, because
+the macros have a typical timing view only. Two losses that the table does
 not list are held down by the flow. Repair after placement changes only the
 cells of failing paths, so slack that paths had at placement is not given
 away for area, and before the tree each clock gate enable is held to the
