@@ -497,5 +497,5 @@ Limits of the checks
 
 The scan check shifts only. Capture and the shift timing are left to
 sign-off's ``shift`` mode. The margin and RC checks cannot run until the
-layout flow writes the tree and final databases and a whole sign-off run has
-left its timing and SPEF. Until then they fail.
+layout flow writes the tree, global-route and final databases and a whole
+sign-off run has left its timing and SPEF. Until then they fail.
