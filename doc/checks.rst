@@ -403,11 +403,12 @@ Sixth full pass and Column clamp ECO again):
        -0.3 ps
      - pass: worst loss 3.7 ps in the change's placement round, median -0.4 ps
    * - RC
-     - fail: median capacitance error +9.3% over 4,098 nets (pass); 4 of the
-       worst 1,000 endpoints differ by more than 37.7 ps, +51.2 ps at
+     - fail: median absolute capacitance error 19.1% over 4,098 nets, signed
+       +9.3% (run record Route margin at the global-route estimate); 4 of
+       the worst 1,000 endpoints differ by more than 37.7 ps, +51.2 ps at
        ``u_gather.top_left[20]``
-     - fail: +9.3% (pass); 4 endpoints, +52.4 ps at the same register
-     - fail: +9.5% (pass); 3 endpoints, +52.4 ps at the same register
+     - fail: 19.1%, signed +9.3%; 4 endpoints, +52.4 ps at the same register
+     - fail: 19.2%, signed +9.5%; 3 endpoints, +52.4 ps at the same register
    * - four-state reset
      - pass, 510 samples, none unknown
      - pass on the patched RTL, 510 samples
