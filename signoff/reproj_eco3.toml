@@ -91,9 +91,16 @@ reason = "the core holds the status word still from before the request until the
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_ingest.valid_in", "u_comp.line_in", "u_comp.valid_out"]
+to = ["u_ingest.valid_in", "u_comp.line_in"]
 modes = ["func"]
 reason = "port_block, the output of u_core_rst_sync, clears the D inputs of these port registers from the assertion of rst_n, as the specification requires of the ports; a register that goes metastable there feeds only state that core_reset clears two clk edges later, before a status snapshot or the configuration copy can take it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_comp.valid_out"]
+modes = ["func"]
+reason = "port_block, the output of u_core_rst_sync, clears the D input of the compositor's valid register from the assertion of rst_n, so that comp_pixel_valid is low from the first clk edge after it, as the specification requires of the port; the register drives the comp_pixel_valid pin and no register of the block, so a metastable value there reaches only that pin, in the one cycle after an edge that meets the assertion of rst_n"
 
 [[crossing]]
 scheme = "other"
