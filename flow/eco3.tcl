@@ -168,6 +168,16 @@ dict for {net leaf} $leaves {
     }
     port {
       set target [[$block findBTerm [lindex $leaf 1]] getNet]
+
+      # The logic of an input port hangs on its port buffer, so a cone takes
+      # the buffer's output too and the port keeps a buffer alone.
+      set loads [$target getITerms]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[matches [[$buffer getMaster] getName] $eco_chain_masters]} {
+          set target [[$buffer findITerm Y] getNet]
+        }
+      }
     }
     default {
       error "leaf $net of kind [lindex $leaf 0] is not handled"
