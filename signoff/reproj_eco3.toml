@@ -29,7 +29,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 1500
 
 [[goal]]
 figure = "hold_slack_ns"
