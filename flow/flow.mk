@@ -28,9 +28,10 @@ $(BUILD)/$(3).def: $(BUILD)/$(3).odb ;
 endef
 
 # The changes' folders hold layouts made by their own rules (eco/eco.mk,
-# eco/eco2.mk). Their hand-off and checks run this makefile with BUILD set to
-# such a folder, where the frozen stages must not rebuild it from scratch.
-ifeq ($(filter $(BUILD),$(ECO_BUILD) $(ECO2_BUILD)),)
+# eco/eco2.mk, eco/eco3.mk). Their hand-off and checks run this makefile with
+# BUILD set to such a folder, where the frozen stages must not rebuild it from
+# scratch.
+ifeq ($(filter $(BUILD),$(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD)),)
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v $(LAYOUT_SDC),1_floorplan))
 $(eval $(call layout_stage,taps,$(BUILD)/1_floorplan.odb,2_taps))
 $(eval $(call layout_stage,pdn,$(BUILD)/2_taps.odb,3_pdn))
