@@ -365,6 +365,7 @@ note "kept for repair: [llength $kept_cells] cells, [llength $kept_nets] nets"
 foreach setting $eco_repair_settings {
   eval $setting
 }
+set_max_fanout $eco_max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_repair_options
 worst_through "after repair" max

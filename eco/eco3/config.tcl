@@ -17,4 +17,9 @@ set eco_scan_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L
 # As in the first change, the new nets are estimated from the placement
 # with a margin that covers the estimate's optimism on routed ECO nets.
 set eco_setup_margin 60
+
+# The cones take register outputs as they are, ahead of the buffers that the
+# start layout gave them, so a net such as core_reset's gains a dozen far
+# loads. Repair buffers the nets that reach the change down to this fanout.
+set eco_max_fanout 8
 set eco_repair_slvt 1
