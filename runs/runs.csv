@@ -37,3 +37,5 @@ signoff_eco,column_clamp_eco,5c8f030,37.9,0,11.0,0,0,78384,47296
 signoff_release,release_1_1,b7c2493,37.9,0,11.0,0,0,78384,47296
 signoff_eco2,macro_clock_gates,b24b6ca,37.9,0,11.0,0,0,,47295
 signoff_release,release_1_2,1e1eaa7,37.9,0,11.0,0,0,,47295
+signoff_eco3,pose_wait_drain_mends,ed212a3,40.0,0,10.2,0,0,,47803
+signoff_eco3,pose_wait_drain_mends,ded067d,37.7,0,10.7,0,0,,47841

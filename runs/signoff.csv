@@ -44,3 +44,18 @@ reproj_eco2,setup_slack_ns,0.037915
 reproj_eco2,synth_cells,40678
 reproj_eco2,timed_endpoints,33957
 reproj_eco2,wire_length_um,439090
+reproj_eco3,bench_line_latency_cycles,16
+reproj_eco3,bench_row_span_cycles,2048
+reproj_eco3,cell_area_um2,7222.83
+reproj_eco3,core_area_um2,148031
+reproj_eco3,die_area_um2,149710
+reproj_eco3,excepted_endpoints,5438
+reproj_eco3,exceptions,10
+reproj_eco3,hold_slack_ns,0.010676
+reproj_eco3,max_delays_ns,5.943
+reproj_eco3,period_ns,0.943
+reproj_eco3,power_mw,44.2408
+reproj_eco3,setup_slack_ns,0.037679
+reproj_eco3,synth_cells,39924
+reproj_eco3,timed_endpoints,33965
+reproj_eco3,wire_length_um,453669
