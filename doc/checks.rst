@@ -359,10 +359,10 @@ the 6,484 ``clk`` registers within 0.13 ps at every corner.
 Results
 -------
 
-On the frozen layout and the layouts of release 1.1 and 1.2, each with the
+On the frozen layout and the layouts of releases 1.1 to 1.3, each with the
 output of its whole sign-off run, all made by ``make signoff`` in a clean
-clone (run record Macro clock gates; the first two columns are those of
-Sixth full pass and Column clamp ECO again):
+clone (run record Pose wait and drain mends; the first three columns are
+those of Sixth full pass, Column clamp ECO and Macro clock gates again):
 
 .. list-table::
    :header-rows: 1
@@ -371,17 +371,21 @@ Sixth full pass and Column clamp ECO again):
      - frozen layout
      - release 1.1
      - release 1.2
+     - release 1.3
    * - scan
      - pass: 1,080 flops on each of the six ``clk`` chains and 672 on each of
        the two ``ring_clk`` chains, none inverting; the 8 synchronizer flops
        off them; every chain shifts without error
      - pass, the same chains
      - pass, the same chains
+     - pass: one ``clk`` chain of 1,082 flops with the two new registers
    * - SLVT
      - pass, 1.37% of the logic cells
      - pass, 1.42%
      - pass, 1.42%
+     - pass, 2.47%
    * - barred cells
+     - pass
      - pass
      - pass
      - pass
@@ -390,9 +394,11 @@ Sixth full pass and Column clamp ECO again):
        1,348 clock pins, all driven by listed cells
      - pass
      - pass: ``clk`` 391 nets and 6,506 clock pins
+     - pass: ``clk`` 391 nets and 6,508 clock pins
    * - outline
      - pass: die 339.552 x 440.904 um, core aspect 1.300, utilization 52.5%
        (53.0% with taps)
+     - pass, the same
      - pass, the same
      - pass, the same
    * - margins
@@ -402,6 +408,8 @@ Sixth full pass and Column clamp ECO again):
      - pass: worst loss 23.5 ps in the change's placement round, median
        -0.3 ps
      - pass: worst loss 3.7 ps in the change's placement round, median -0.4 ps
+     - pass: worst loss 29.7 ps in the change's placement round, median
+       -0.1 ps
    * - RC
      - fail: median absolute capacitance error 19.1% over 4,098 nets, signed
        +9.3% (run record Route margin at the global-route estimate); 4 of
@@ -409,10 +417,12 @@ Sixth full pass and Column clamp ECO again):
        ``u_gather.top_left[20]``
      - fail: 19.1%, signed +9.3%; 4 endpoints, +52.4 ps at the same register
      - fail: 19.2%, signed +9.5%; 3 endpoints, +52.4 ps at the same register
+     - fail: 18.9%, signed +9.6%; 3 endpoints, +53.7 ps at the same register
    * - four-state reset
      - pass, 510 samples, none unknown
      - pass on the patched RTL, 510 samples
      - pass on both patches' RTL, 510 samples
+     - pass on all three patches' RTL, 510 samples
 
 Failure cases
 -------------
@@ -421,7 +431,9 @@ Failure cases
 ``tests/cases`` or by the script there, and fails if any check passes it. It
 also runs ``make check-eco2-faults``, which shows each RTL assertion of
 release 1.2 failing on a fault of its own (Verification, Release 1.2
-assertions). That target needs no layout, so ``make ci`` runs it as well.
+assertions), and ``make check-eco3-faults``, which shows each release 1.3
+test failing when its mend is taken back out (Verification, Release 1.3
+bench). Those targets need no layout, so ``make ci`` runs them as well.
 
 .. list-table::
    :header-rows: 1

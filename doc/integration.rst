@@ -6,20 +6,33 @@ of them, one per eye, and each has its own camera stream, pose port, ring and
 compositor port. The block is timed at SS (0.63 V, 100 C) for setup, at FF
 (0.77 V, 0 C) for hold and at TT (0.70 V, 25 C) for power.
 
-Release 1.2 is release 1.1 with a clock gate in front of every SRAM macro
-(Clock trees, Macro clock gates from release 1.2), made as a second
-engineering change on the routed layout of release 1.1. Release 1.1 is the
-block with the column clamp (Arithmetic, Column clamp from release 1.1),
-made as an engineering change on the routed layout of the frozen design.
-The ports, pins, outline, register trees and port budgets of release 1.2
-are those of release 1.1. Figures in these notes come from the layout of
-release 1.1 and its whole sign-off run (run record Column clamp ECO) and
-from the hand-off views built on it, unless a row or paragraph names release
-1.2, whose figures come from its whole sign-off run (run record Macro clock
-gates) and its views. The frozen layout that the
-change starts from is recorded in Sixth full pass. The RTL of the frozen
-design is that of commit c70a58f, and the change's RTL is that commit with
-the patch ``eco/eco1/rtl.patch``. Release 1.2 adds ``eco/eco2/rtl.patch``.
+Release 1.3 is release 1.2 with two mends of its RTL, the wait of a pose
+that misses slice 0's deadline at a one-row last slice and the drain of
+camera rows of one pixel (Slice setup and coordinate generator, Homography
+and slice rules; Pixel path, Drain), made as a third engineering change on
+the routed layout of release 1.2. Its ports, pins, outline, register trees
+and port budgets are those of release 1.2, with two more registers on the
+``clk`` tree. Release 1.2 is release 1.1 with a clock gate in front of every
+SRAM macro (Clock trees, Macro clock gates from release 1.2), made as a
+second engineering change on the routed layout of release 1.1. Release 1.1
+is the block with the column clamp (Arithmetic, Column clamp from release
+1.1), made as an engineering change on the routed layout of the frozen
+design. Figures in these notes come from the layout of release 1.1 and its
+whole sign-off run (run record Column clamp ECO) and from the hand-off views
+built on it, unless a row or paragraph names release 1.2 or 1.3, whose
+figures come from their whole sign-off runs (run records Macro clock gates
+and Pose wait and drain mends) and their views. The frozen layout that the
+first change starts from is recorded in Sixth full pass. The RTL of the
+frozen design is that of commit c70a58f, and the first change's RTL is that
+commit with the patch ``eco/eco1/rtl.patch``. Release 1.2 adds
+``eco/eco2/rtl.patch`` and release 1.3 ``eco/eco3/rtl.patch``.
+
+On release 1.3 the port registers lie within 22.8 ps of the mean clock
+arrival (23.5 ps in release 1.2), the worst setup slack at SS is +37.7 ps and
+the worst hold slack at FF +10.7 ps, and the power on the workload is
+44.2 mW, an estimate. Its hand-off views are built and checked by ``make
+eco3-handoff`` under ``build/eco3/handoff``. They were not compared with the
+flat block (``make handoff-compare``), which was run for release 1.2 alone.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +45,8 @@ the patch ``eco/eco1/rtl.patch``. Release 1.2 adds ``eco/eco2/rtl.patch``.
      - 03f2c76 for the frozen layout, 5c8f030 for the change (Sixth full pass, Column clamp ECO)
    * - release 1.1
      - b7c2493 (Release 1.1)
+   * - release 1.3 and its views
+     - layouts built at ed212a3 (Pose wait and drain mends)
    * - release 1.2 and its views
      - 1e1eaa7 (Release 1.2), layouts built at b24b6ca (Macro clock gates)
    * - release 1.0, the frozen design alone

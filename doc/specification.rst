@@ -798,6 +798,10 @@ The class ``reproj_model`` predicts what the ports show:
        ``check_status``), and stimulus outside this specification, such as a
        reset shorter than its minimum
 
+Each change's bench patch brings the model to its release. From release 1.3
+the model keeps slice 0's deadline pending through the switch of a one-row
+last slice (Verification, Release 1.3 bench).
+
 A ``reproj_row`` is one expected display row. The model of release 1.1 is
 patched with that release's testbench. It computes every sample with the
 column clamp (Arithmetic, Column clamp from release 1.1) and adds the fields

@@ -787,8 +787,9 @@ Results of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are printed by the cases themselves in the runs of ``make
-check-eco3-faults`` at commit d500301. The faulty copies take one mend back
-out of the change's sources (``tests/cases/eco3_pose_wait_unmended.patch``
+check-eco3-faults`` at commit 929ca2d, whose sources are those of release
+1.3. The faulty copies take one mend back out of the change's sources
+(``tests/cases/eco3_pose_wait_unmended.patch``
 reverts the hunks of ``slice_setup``, ``coord_gen`` and ``reproj``, and
 ``tests/cases/eco3_drain_unmended.patch`` those of ``strip_drain``). A count
 of ``pose_ready`` gives the edges sampled low against the edges from the one
