@@ -130,17 +130,16 @@ pixel, if that pixel is a row of one pixel, which the drain sees when the
 pixel after that one is held and starts a row too. Both rows have an odd
 length and are never served. Valid rows have 2,048 pixels and never wait.
 The drain reads a word from staging only if at most one word will be held
-when it arrives, two edges later, so it takes at most one word of three
-pixels every second cycle, and in steady flow it writes 1.5 pixels per cycle.
-The read decision leaves the pair of a row of one pixel out, which keeps the
-look-ahead off the staging read path, so a head that only such a pair ends
-delays the next read by a cycle. Rows of one pixel then drain at 1.2 pixels
-per cycle, and rows of any length need at most two writes for three pixels
-(rows of three pixels, or rows of two and one pixel in turn). The 2,048
-pixels that can arrive in a line period of 4,096 cycles therefore drain in
-the 2,042 cycles outside its read window. Releases 1.0 to 1.2 wrote every
-pixel that starts a row alone, so rows of one pixel drained one per cycle and
-filled staging.
+when it arrives, two edges later. In steady flow of full rows it writes two
+pixels per cycle. The read decision leaves the pair of a row of one pixel
+out, which keeps the look-ahead off the staging read path, so a head that
+only such a pair ends delays the next read by a cycle. Rows of one pixel,
+like rows of three, drain at 1.5 pixels per cycle, and rows of any length
+need at most two writes for three pixels (rows of three pixels, or rows of
+two and one pixel in turn). The 2,048 pixels that can arrive in a line
+period of 4,096 cycles therefore drain in the 2,042 cycles outside its read
+window. Releases 1.0 to 1.2 wrote every pixel that starts a row alone, so
+rows of one pixel drained one per cycle and filled staging.
 
 The drain keeps a tag for each slot: the lap of the row that it last started
 in the slot, and a complete flag that is cleared when the first pixel of

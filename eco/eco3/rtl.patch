@@ -146,7 +146,7 @@
 +
 +  // A row of one pixel is written as the odd pixel of the pair, beside the
 +  // end of the row before it. Both rows have an odd length, so neither is ever
-+  // served, and rows of one pixel drain at two a cycle.
++  // served, and rows of one pixel drain at 1.5 pixels a cycle.
 +  assign write_pair = write && (!b_start || b_single);
  
    // A pair that ends in the first pixel of the next word moves that word to
