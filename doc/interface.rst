@@ -186,8 +186,9 @@ twelfth. The pose is complete at the edge that accepts its twelfth word with
 reset it is high, except while a pose waits: a pose completed at or after the
 E3 edge of a slice's deadline and before that slice's switch makes
 ``pose_ready`` low from the next edge up to and including the switch edge,
-and high again at the edge after it. If a sync error restarts the generator
-before that switch, the next switch takes its place.
+and high again at the edge after it. If a sync error restarts the generator,
+or the core's copy of ``disp_rows`` changes, before that switch, the next
+switch takes its place.
 
 After a core reset the port discards words up to and including the first
 accepted word with ``pose_last``. A sender that restarts with a fresh pose

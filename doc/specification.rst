@@ -352,9 +352,10 @@ not yet switched in, replaces it. Setup restarts and
 ``replaced_pose_count`` increments. A pose completed after a deadline and
 before the switch of that slice waits. ``pose_ready`` is low from the edge
 after its last word until the edge after the switch, and its setup starts at
-the switch. If a sync error restarts the generator before that switch, the
-next switch takes its place. The switch is taken first, so a pose completed
-at the switch edge starts its setup at once.
+the switch. If a sync error restarts the generator, or the core's copy of
+``disp_rows`` changes, before that switch, the next switch takes its place.
+The switch is taken first, so a pose completed at the switch edge starts its
+setup at once.
 
 After a core reset, the words are discarded up to and including the next
 ``pose_last``. A ``pose_last`` at a word count other than twelve, or a twelfth

@@ -251,15 +251,14 @@ loads the identity.
        before this switch, stays pending, and a waiting pose starts setup only
        if it was already waiting when that deadline came
 
-A pose that misses a slice's deadline waits for that slice's switch. With
-``disp_rows`` = 16k + 1 the last slice has one row, and the deadline of slice
-0 (row ``disp_rows`` - 2) comes before the last slice's switch. From release
-1.3, ``after_deadline`` stays set through that switch, and
+With ``disp_rows`` = 16k + 1 the last slice has one row, and the deadline of
+slice 0 (row ``disp_rows`` - 2) comes before the last slice's switch. From
+release 1.3, ``after_deadline`` stays set through that switch, and
 ``waiting_for_last`` marks a pose that was already waiting when slice 0's
 deadline came, which missed only the last slice's deadline. Any later pose
 waits for the switch of slice 0, so it is used from slice 1. Releases 1.0 to
-1.2 cleared the deadline at every switch, and such a pose started setup at
-the last slice's switch.
+1.2 cleared the deadline at every switch, and such a pose started setup at the
+last slice's switch.
 
 Clock gates
 -----------

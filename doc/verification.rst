@@ -699,15 +699,15 @@ patch, ``eco/eco3/bench.patch``, is applied by ``make eco3-src`` after the
 patches of both earlier changes, and the change's design description names
 the same twelve runs.
 
-In the patched model a pose that completes after a deadline waits for the
-switch of that deadline's slice. With ``disp_rows`` = 16k + 1 the last slice
-is row ``disp_rows`` - 1 alone, and slice 0's deadline (row ``disp_rows`` -
-2) takes effect before that slice's switch. The model then keeps the
-deadline pending through the switch of the one-row slice and ends a wait
-there only for a pose that was already waiting when slice 0's deadline took
-effect. Every other switch clears the deadline and ends the wait. The model
-has no rule of its own for the drain, and it expects no dropped pixel while
-pixels come at least two cycles apart, which is the specification's rule.
+In the patched model a pose that completes after a deadline waits for the next
+switch. With ``disp_rows`` = 16k + 1 the last slice is row ``disp_rows`` - 1
+alone, and slice 0's deadline (row ``disp_rows`` - 2) takes effect before that
+slice's switch. The model then keeps the deadline pending through the switch
+of the one-row slice and ends a wait there only for a pose that was already
+waiting when slice 0's deadline took effect. Every other switch clears the
+deadline and ends the wait. The model has no rule of its own for the drain,
+and it expects no dropped pixel while pixels come at least two cycles apart,
+which is the specification's rule.
 
 Cases of release 1.3
 ~~~~~~~~~~~~~~~~~~~~

@@ -64,7 +64,7 @@
 +      bit single;
 +      bit single_sure;
 +
-+      // A pose that missed a slice's deadline waits for that slice's switch.
++      // A pose that missed a deadline waits for the next switch.
 +      // A one-row last slice switches after slice 0's deadline, which stays
 +      // pending through that switch.
 +      single = one_row_slice(prepared_row, core_cfg.disp_rows);
