@@ -16,6 +16,15 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x128"
 
+# directed runs beside the locked bench, for the divide at small
+# denominators and for the staging drop count. They count in coverage and
+# mutants, and make check-directed-faults runs them alone.
+[[extra_bench]]
+top = "reproj_directed_tb"
+files = ["model/reproj_model.sv", "tb/reproj_tb_pkg.sv", "tb/reproj_directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=small_w", "+test=staging_full"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -42,6 +42,13 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x128"
 
+# the directed runs on the change's copies of the sources
+[[extra_bench]]
+top = "reproj_directed_tb"
+files = ["build/eco1/src/model/reproj_model.sv", "build/eco1/src/tb/reproj_tb_pkg.sv", "build/eco1/src/tb/reproj_directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=small_w", "+test=staging_full"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
