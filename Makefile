@@ -16,6 +16,7 @@ include tools/tools.mk
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include scripts/directed.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/tech/layer_rc.mk
@@ -34,7 +35,7 @@ early: $(BUILD)/placed.def
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(BUILD)
 
-ci: mutants place equiv-placed early check-floorplan eco-bench eco2-bench check-eco2-faults eco3-bench check-eco3-faults
+ci: mutants place equiv-placed early check-floorplan eco-bench eco2-bench check-eco2-faults eco3-bench check-eco3-faults check-directed-faults
 
 # the whole sign-off, the hand-off views and the project's own checks on the
 # frozen layout, then on the column-clamp change (release 1.1), which is made

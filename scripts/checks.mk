@@ -142,3 +142,4 @@ check-cases: $(TECH_BUILD)/prepared
 	$(call expect_failure,xprop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop CHECK_BUILD=$(CASE_BUILD) XPROP_MODELS="$(XPROP_CASE_MODELS)")
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco2-faults
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco3-faults
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-directed-faults
