@@ -431,9 +431,12 @@ Failure cases
 ``tests/cases`` or by the script there, and fails if any check passes it. It
 also runs ``make check-eco2-faults``, which shows each RTL assertion of
 release 1.2 failing on a fault of its own (Verification, Release 1.2
-assertions), and ``make check-eco3-faults``, which shows each release 1.3
+assertions), ``make check-eco3-faults``, which shows each release 1.3
 test failing when its mend is taken back out (Verification, Release 1.3
-bench). Those targets need no layout, so ``make ci`` runs them as well.
+bench), and ``make check-directed-faults``, which shows each directed run
+failing on a fault of the frozen sources and of release 1.3 (Verification,
+Directed bench). Those targets need no layout, so ``make ci`` runs them as
+well.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,9 @@ compares what the ports show with the reference model. The testbench is
 written from the specification alone. It reaches no signal inside the
 design, overrides no parameter, uses no DPI and writes no files, so it runs
 unchanged on the RTL and on every netlist, in Verilator and in the project's
-four-state simulator.
+four-state simulator. A second testbench of the same kind,
+``reproj_directed_tb``, drives two ranges that the first one does not reach
+(Directed bench).
 
 Structure
 ---------
@@ -23,6 +25,9 @@ Structure
      - ring settings for small frames, the camera pixel pattern, pose builders
    * - ``model/reproj_model.sv``
      - the reference model (Reprojection engine, Reference model)
+   * - ``tb/reproj_directed_tb.sv``
+     - the directed runs ``small_w`` and ``staging_full``, with the drivers,
+       ring host and output check of ``reproj_tb``
    * - ``tb/xcheck_tb.sv``
      - the four-state check after reset, outside the sign-off runs
 
@@ -276,7 +281,8 @@ What is not checked
 
 The model marks a value unknown where the ports leave it open, and the runs
 are arranged so that this happens only around the staging overrun, whose
-dropped pixels are checked only as a non-zero count. A row that overlaps
+dropped pixels are checked only as a non-zero count. The directed bench
+checks an exact count of another overrun (Directed bench). A row that overlaps
 ``ring_rst_n`` is undefined, so the random runs place that reset between
 rows. The one in the ring run that cuts a row leaves the row and, from then
 on, ``miss_count`` unchecked. A counter that the model cannot follow through
@@ -286,6 +292,155 @@ first one at which every ``disp_rows`` that the core's copy may hold prepares
 the same next row.
 ``dropped_pixels``, ``invalid_rows`` and ``miss_count`` are not driven to
 their limits. Scan is not exercised here.
+
+Directed bench
+--------------
+
+``reproj_directed_tb`` has two runs for ranges that the twelve runs of
+``reproj_tb`` do not reach: denominators of the projective divide below
+2\ :sup:`31`, and an exact count of pixels dropped at a full staging FIFO.
+It is a testbench of its own because ``reproj_tb`` is frozen with twelve
+runs, the most that sign-off's bench check takes. It keeps the clocks, port
+drivers, ring host and output check of ``reproj_tb`` and compares with the
+same model. Every sign-off configuration names it as an extra bench, so it
+runs in the coverage and mutant checks of each release on that release's
+model. Sign-off's bench check runs the design's own bench alone, so ``make
+check-directed-faults`` runs the directed bench by itself (Fault runs of the
+directed bench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+     - covers
+     - time (s)
+   * - ``+test=small_w``
+     - 16 camera rows and 16 display rows a frame, one slice a frame, five
+       frames. Frame 0 keeps the identity of the reset, and each later frame
+       gets a pose whose rotation is scaled far below one, sent at row 4 of
+       the frame before.
+     - every pixel against the model, the homography in use in every row,
+       status at the end, and at least 100,000 camera pixels compared with
+       W below 2\ :sup:`31`, with at least 500 at each k from 23 to 30
+     - the normalization of W for k from 23 to 30 and at 2\ :sup:`31`
+     - 1.4
+   * - ``+test=staging_full``
+     - one camera row of 1,800 pixels at one pixel per cycle, from 40 cycles
+       after the first line start, then a camera frame of six legal rows,
+       which display rows 0 to 3 of the next display frame read
+     - ``dropped_pixels`` and ``invalid_rows`` read over the ring after the
+       burst and at the end, and the legal rows pixel for pixel
+     - the drop count and the recovery of staging after an overrun
+     - 0.4
+
+The times are those of the Verilator runs of ``make check-directed-faults``
+at commit 25ebd59.
+
+In ``small_w`` a rotation scaled by s gives the same mapping as the
+unscaled one with W scaled by s, at lower precision. The rotation entries
+also set the slope of W along a row and move the source by a few steps of
+``X >>> 16`` and ``Y >>> 16``, so that it stays on the image.
+
+.. list-table::
+   :header-rows: 1
+
+   * - display frame
+     - W
+     - k
+     - camera pixels compared with W below 2\ :sup:`31`
+   * - 1
+     - 3 x 2\ :sup:`29` at every pixel
+     - 30
+     - 32,768
+   * - 2
+     - 2\ :sup:`20` (u + 40)
+     - 25 to 31 along a row
+     - 31,680 (release 1.3: 32,128)
+   * - 3
+     - 2\ :sup:`14` (u + 768)
+     - 23 to 25
+     - 32,768
+   * - 4
+     - 2\ :sup:`12` (u + 523,264)
+     - 30, and 31 from u = 1,024
+     - 16,384
+
+The first 28 columns of frame 2 map outside the image's columns. Their
+448 pixels are border fill and misses in release 1.0, and the column clamp
+of release 1.1 makes them camera pixels, so release 1.3 compares 448 more.
+
+Below k = 23 no output can show a wrong scale. A source position there
+is either x8 = y8 = 0, which any scale keeps, or off the image, so the
+pixel is border fill at either scale. The run therefore asks for no pixel
+with k from 20 to 22.
+
+The figure of ``staging_full`` follows from Pixel path, Staging words and
+Drain. The drain writes nothing while its copy of ``read_window`` is high
+(E1 to E2054 of the line start, plus its register), and it reads staging
+words until it holds two. A pixel that would open a new word is dropped
+while 512 words are held or reserved. A dropped pixel fills no lane, so
+every later pixel would also open a word. A burst of one row that starts
+with staging and drain empty and ends inside the window therefore keeps
+(512 + 2) x 3 = 1,542 pixels, and ``dropped_pixels`` must read 1,800 -
+1,542 = 258. ``invalid_rows`` must read 1, because the row is counted
+once, at its first dropped pixel (Interface, Status counters). The run
+checks that the burst lies inside the window. Pixels closer than two cycles
+are outside the interface specification, so the model does not predict
+these two counters, and the run checks its own figures.
+
+Fault runs of the directed bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-directed-faults``, which ``make check-cases`` and ``make ci``
+also run, copies the frozen sources and those of release 1.3 and plants
+each fault patch of ``tests/cases`` below in a copy of each. It then runs
+sign-off's design and bench groups on each copy with the directed bench in
+place of the design's own, from the configuration
+``tests/cases/directed_faults.toml``. The copies without a fault must pass
+both runs, and each fault must fail its run on that run's own check. The
+target fails otherwise, which it did once when it was given the wrong run
+for a fault. The figures below are from its run at commit 25ebd59.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault patch
+     - change
+     - run that fails
+     - seen
+   * - ``divide_shift_lost_bit.patch``
+     - ``proj_divide`` normalizes W below 2\ :sup:`31` from ``w[30:1]``
+       instead of ``w[30:0]``, so the scale comes out one too small and x8
+       and y8 double
+     - ``small_w``, from pixel 11 of display row 0 of frame 1
+     - 113,218 of the 113,600 camera pixels with W below 2\ :sup:`31`
+       wrong (release 1.3: of 114,048), every k from 23 to 30, and none of
+       the pixels of frame 4 at or above 2\ :sup:`31`. ``miss_count`` reads
+       84,576 against 448 (release 1.3: 20,480 against 0).
+       ``staging_full`` passes.
+   * - ``drop_count_down.patch``
+     - ``isp_ingest`` counts a dropped pixel down instead of up, so the
+       counter reads 65,535 from the first drop on
+     - ``staging_full``, "dropped_pixels is 65535, expected 258" at both
+       reads, in both sets of sources
+     - ``small_w`` passes
+
+The locked run ``camera_errors`` passes on both faults. Its overrun comes
+from four rows at one pixel per cycle across several read windows, where the
+count depends on the drain's timing, so it checks only that the count is
+not zero.
+
+Not checked by the directed bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+W varies only along a row, because H21 is zero in every pose. Below k = 30
+nearly every sample reads camera row 0, and x takes few distinct values.
+The poses are scaled matrices, not rotations. ``staging_full`` has one burst
+position and length, starts with staging empty and runs at one clock
+period, so the timing near the edges of the read window is not probed. The
+directed runs were not simulated on a netlist.
 
 Release 1.1 bench
 -----------------
