@@ -321,7 +321,7 @@ The 37 output registers drive ``comp_pixel_valid`` and ``comp_pixel`` with no
 logic after them. ``port_block`` clears the D input of the valid register, so
 ``comp_pixel_valid`` is low from the first edge after ``rst_n`` is asserted.
 ``comp_pixel`` holds its last value while ``comp_pixel_valid`` is low, except
-at the edges at which the core is in reset.
+at the edges from the first that samples ``rst_n`` low to R7.
 
 Clock gates and counters
 ------------------------
